@@ -24,7 +24,7 @@ KIT_VARIABLES = TECH_LEF SC_LEF ADDITIONAL_LEFS WC_NLDM_LIB_FILES BC_NLDM_LIB_FI
 # What every stage session reads besides its own script and database
 SESSION = flow/scripts/session.tcl build/synth/kit.tcl constraints/func.sdc flow/tech/automotive.tcl
 
-.PHONY: all synth floorplan pdn scan place cts groute route finish gds views signoff ci ci-flow early check-floorplan ir-sources ir-estimate checks checks-bad clean FORCE
+.PHONY: all synth floorplan pdn scan place cts groute route eco finish gds views signoff ci ci-flow early check-floorplan ir-sources ir-estimate checks checks-bad clean FORCE
 .PRECIOUS: build/%/inputs.sha build/%/ife.odb build/synth/kit.sha
 
 all: cts
@@ -67,6 +67,7 @@ place: build/place/ife.odb
 cts: build/cts/ife.odb
 groute: build/groute/ife.odb
 route: build/route/ife.odb
+eco: build/eco/ife.odb
 finish: build/finish/ife.odb
 
 floorplan_reads = build/synth/ife.v flow/pins/west.pins flow/pins/east.pins flow/pins/north.pins
@@ -76,7 +77,8 @@ place_reads = build/scan/ife.odb
 cts_reads = build/place/ife.odb
 groute_reads = build/cts/ife.odb flow/scripts/clock_nets.tcl
 route_reads = build/groute/ife.odb flow/scripts/clock_nets.tcl
-finish_reads = build/route/ife.odb
+eco_reads = build/route/ife.odb flow/scripts/extract.tcl
+finish_reads = build/eco/ife.odb
 place_settings = PLACE_TIMING=$(PLACE_TIMING)
 
 build/floorplan/inputs.sha: $(floorplan_reads)
@@ -86,6 +88,7 @@ build/place/inputs.sha: $(place_reads)
 build/cts/inputs.sha: $(cts_reads)
 build/groute/inputs.sha: $(groute_reads)
 build/route/inputs.sha: $(route_reads)
+build/eco/inputs.sha: $(eco_reads)
 build/finish/inputs.sha: $(finish_reads)
 build/finish/ife.def build/finish/ife.spef build/finish/ife.v build/finish/ife_pg.v: build/finish/ife.odb
 
@@ -95,6 +98,14 @@ build/%/inputs.sha: FORCE | build/synth/ife.v build/synth/kit.tcl
 build/%/ife.odb: build/%/inputs.sha
 	$(OPENROAD) flow/scripts/$*.tcl > build/$*/ife.log 2>&1 || { tail -40 build/$*/ife.log; exit 1; }
 	grep -E '^[A-Z][A-Za-z0-9 ]*: ' build/$*/ife.log || true
+
+# Post-route ECO
+# The routed database is extracted in a session of its own, and the ECO reads that SPEF.
+build/eco/ife.odb: build/eco/inputs.sha
+	EXTRACT_DB=build/route/ife.odb EXTRACT_SPEF=build/eco/route.spef $(OPENROAD) flow/scripts/extract.tcl \
+	  > build/eco/extract.log 2>&1 || { tail -20 build/eco/extract.log; exit 1; }
+	$(OPENROAD) flow/scripts/eco.tcl > build/eco/ife.log 2>&1 || { tail -40 build/eco/ife.log; exit 1; }
+	grep -E '^[A-Z][A-Za-z0-9 ]*: ' build/eco/ife.log || true
 
 # Kit files as ORFS resolved them, for the rules below that run outside OpenROAD
 kit = $(shell sed -n -E 's/^set env\($(1)\) \{(.*)\}$$/\1/p' build/synth/kit.tcl)
@@ -148,12 +159,15 @@ build/pdn/%.grid: build/pdn/ife.odb
 # Sign-off
 # The whole signoff run on the finished layout, the drop once more with one source point a bump,
 # then the project's own checks on the same database. Every part runs after a failure of another,
-# and the target fails if any of them failed.
-signoff: build/gds/ife.gds build/finish/ife.odb
+# and the target fails if any of them failed. SIGNOFF_FLAGS=--record writes the run's figures to
+# runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+signoff: build/gds/ife.gds build/finish/ife.odb views
 	@status=0; start=$$(date +%s); \
-	signoff run signoff/ife.toml --out build/signoff/ife || status=1; \
+	signoff run signoff/ife.toml $(SIGNOFF_FLAGS) --out build/signoff/ife || status=1; \
 	signoff run signoff/ife.toml --only power,ir -D bumps=point --out build/signoff/ir-point || status=1; \
-	$(MAKE) --no-print-directory checks CHECK_DB=build/finish/ife.odb || status=1; \
+	$(MAKE) --no-print-directory checks CHECK_DB=build/finish/ife.odb \
+	  SPEF_SS=build/finish/ife.spef SPEF_FF=build/finish/ife.spef || status=1; \
 	echo "make signoff: $$(( ($$(date +%s) - start) / 60 )) min after the layout was built"; \
 	exit $$status
 

@@ -458,23 +458,6 @@ foreach line [sram_offsets] {
   puts "SRAM clock ahead: $line"
 }
 
-# Derates of one corner's set, as the constraints apply them
-proc apply_derates {name} {
-  set derate [dict get $::automotive::derates $name]
-  set_timing_derate -early -cell_delay [dict get $derate cell_early]
-  set_timing_derate -late -cell_delay -data [dict get $derate cell_late]
-  set_timing_derate -late -cell_delay -clock [dict get $derate clock_late]
-  set_timing_derate -early -net_delay [dict get $derate net_early]
-  set_timing_derate -late -net_delay [dict get $derate net_late]
-  foreach cell $::automotive::typical_only {
-    set views [get_lib_cells -quiet */$cell]
-    if {[llength $views]} {
-      set_timing_derate -early -cell_delay [dict get $derate view_early] $views
-      set_timing_derate -late -cell_delay [dict get $derate view_late] $views
-    }
-  }
-}
-
 # Timing repair
 # scan_en misses setup by its own 380 ps input delay, which no repair inside the block recovers,
 # so its setup paths are left out of setup repair and reported on their own.

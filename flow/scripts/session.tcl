@@ -46,3 +46,20 @@ proc read_constraints {} {
   set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
   set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
 }
+
+# Derates of one corner's set, as the constraints apply them
+proc apply_derates {name} {
+  set derate [dict get $::automotive::derates $name]
+  set_timing_derate -early -cell_delay [dict get $derate cell_early]
+  set_timing_derate -late -cell_delay -data [dict get $derate cell_late]
+  set_timing_derate -late -cell_delay -clock [dict get $derate clock_late]
+  set_timing_derate -early -net_delay [dict get $derate net_early]
+  set_timing_derate -late -net_delay [dict get $derate net_late]
+  foreach cell $::automotive::typical_only {
+    set views [get_lib_cells -quiet */$cell]
+    if {[llength $views]} {
+      set_timing_derate -early -cell_delay [dict get $derate view_early] $views
+      set_timing_derate -late -cell_delay [dict get $derate view_late] $views
+    }
+  }
+}

@@ -1,0 +1,116 @@
+# Post-route ECO: hold repair at FF on extracted parasitics, then incremental routing
+
+set timing_corners {SS FF}
+source flow/scripts/session.tcl
+read_db build/route/ife.odb
+set ::clock_tree_built 1
+read_constraints
+
+set block [ord::get_db_block]
+set_dont_use $::env(DONT_USE_CELLS)
+
+proc minutes {start} {
+  format %.1f [expr {([clock seconds] - $start) / 60.0}]
+}
+
+# Timing on the routed wires
+# One SPEF serves both corners, read once for each, since a single read annotates one corner.
+read_spef -corner SS build/eco/route.spef
+read_spef -corner FF build/eco/route.spef
+
+# Hold at FF is judged with FF's own derates, as sign-off times it, and setup with the envelope.
+# scan_en misses setup by its own input delay, so its setup paths stay out of the summary.
+proc report_timing_summary {label} {
+  set_false_path -setup -from [get_ports scan_en]
+  apply_derates envelope
+  set setup [list [worst_slack -max -scene SS] [total_negative_slack -max -scene SS]]
+  apply_derates FF
+  set hold [list [worst_slack -min -scene FF] [total_negative_slack -min -scene FF]]
+  unset_path_exceptions -setup -from [get_ports scan_en]
+  puts [format "Timing %s: setup WNS %.1f ps, TNS %.1f ps at SS, hold WNS %.1f ps, TNS %.1f ps at FF" \
+    $label {*}$setup {*}$hold]
+}
+report_timing_summary "after detailed route"
+
+# Hold repair
+# The margin covers the difference between this session's delays and sign-off's, and the wires
+# that the new buffers' nets get from the router. Setup keeps its own slack, since repair_timing
+# does not trade setup for hold.
+set start [clock seconds]
+set hold_margin 8
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+global_route -start_incremental
+set_false_path -setup -from [get_ports scan_en]
+apply_derates FF
+repair_timing -hold -hold_margin $hold_margin -verbose
+apply_derates envelope
+unset_path_exceptions -setup -from [get_ports scan_en]
+
+# Legalization of the new cells
+# Every cell that repair left as it was stays locked, so that only the new buffers move.
+set locked {}
+set added {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  } else {
+    lappend added $inst
+  }
+}
+# Where a buffer finds no free site within reach, the cells are unlocked and legalized again.
+# Their moves then count as changes below, so their nets are rerouted too.
+set legal [expr {![catch {detailed_placement} message]}]
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+if {!$legal} {
+  puts "Legalization with the other cells locked failed ($message), legalizing all"
+  detailed_placement
+}
+check_placement
+
+# Wires to reroute
+# A net keeps its wire only if none of its pins belongs to a new, resized or moved cell.
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+set rerouted 0
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+global_route -end_incremental -congestion_report_file build/eco/congestion.rpt
+global_connect
+puts "Hold repair: [llength $added] new or resized cells, $rerouted nets to reroute, [minutes $start] min"
+
+# Incremental detailed route
+if {$rerouted || [llength $added]} {
+  set start [clock seconds]
+  detailed_route -output_drc build/eco/drc.rpt -verbose 1
+  set violations [drt::detailed_route_num_drvs]
+  puts "Detailed route after the ECO: $violations violations, [minutes $start] min"
+  if {$violations} {
+    write_db build/eco/failed.odb
+    error "the ECO's detailed route left $violations violations, see build/eco/drc.rpt"
+  }
+}
+write_db build/eco/ife.odb
