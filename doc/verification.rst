@@ -322,5 +322,7 @@ What the bench does not cover
 * The bench does not check that ``sfy_req_ready`` rises again by any given
   edge after a main reset, only that a request is answered within 5,000
   cycles.
-* Gate-level simulation has not been run, since no netlist exists at this
-  stage.
+* Gate-level simulation has run on the synthesized netlist and on the placed
+  scan netlist of the frozen RTL (run record 008), each of the twelve runs from
+  three random starts and from all ones, without delays. It has not yet run on
+  the final netlist of a routed database inside a whole sign-off run.

@@ -94,9 +94,9 @@ endpoint, an unmatched constraint, an illegal macro or an unconnected supply),
 
 The flow's stages are `make synth`, `floorplan`, `pdn`, `scan`, `place`, `cts`,
 `groute` (global route and repair on its parasitics), `route` (detailed route),
-`finish` (fill, final netlist,
-DEF, SPEF), `gds` (KLayout) and `views` (LEF, Liberty at SS, TT and FF, one
-session a corner, and SDC). Each stage saves `build/<stage>/ife.odb` and reruns
+`eco` (hold repair at FF on the extracted routed database, then incremental
+routing), `finish` (fill, final netlist, DEF, SPEF), `gds` (KLayout) and
+`views` (LEF, Liberty at SS, TT and FF, one session a corner, and SDC). Each stage saves `build/<stage>/ife.odb` and reruns
 only when the content of its inputs changes. `make checks` runs the project's
 own checks on a database (`CHECK_DB`, by default the routed one): scan shift
 through all nine chains, a four-state reset simulation in Icarus, SLVT share,
