@@ -70,3 +70,74 @@ buffers. The SRAMs themselves are not the problem: their clock arrives at
 583.5 to 627.8 ps, inside the registers' range. The fix is a subtree of its
 own for the macro band, driven from the trunk above the row with short
 branches down each channel, and it belongs in the clock-tree stage.
+
+Global and detailed route
+-------------------------
+
+::
+
+    Clock nets: 821 trunk, 1121 leaf
+    Global route: no overflow, 3.7 min
+    Timing at global route: setup WNS -97.7 ps, TNS -7977.2 ps at SS, hold WNS -54.9 ps, TNS -11714.9 ps at FF
+    Timing after repair: setup WNS -9.8 ps, TNS -79.5 ps at SS, hold WNS -0.4 ps, TNS -0.5 ps at FF
+    Repair: 3476 new or resized cells, 48.6 min
+    Clock leaf at global route: 57 nets moved down from above M4
+    Detailed route: 0 violations, 207.2 min, peak memory 43.5 GB
+    Fabric tracks: 0 M7 shapes on them, 0 M7 wires against its direction, 82 nets walked
+
+Repair at global route took 49 minutes, most of it in hold repair, which
+found 1,915 failing endpoints. That stage repairs hold with the envelope
+derates that a two-corner session gets from the constraints, whose late clock
+derate is SS's, so it repairs more than sign-off at FF will see. The
+clock-tree and ECO stages switch to FF's own derates for hold, and the
+global-route stage should do the same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Detailed route
+     - Violations at its end
+     - Time
+   * - pin access
+     - n/a
+     - 11 min
+   * - iteration 0
+     - 27,439
+     - 55 min
+   * - iteration 1
+     - 2,818
+     - 68 min
+   * - iteration 2
+     - 1,582
+     - 41 min
+   * - iteration 3
+     - 24
+     - 29 min
+   * - iterations 4 to 6
+     - 4, 4, 0
+     - 3 min
+
+The whole detailed route took 3 h 15 min at a peak of 44.5 GB on a 47 GB
+machine; a 16 GB swap file was added by hand while it ran, as a guard
+against the memory limit, and was not used. The walk over the routed wires
+found no M7 wire, via landing or pin on a reserved track.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock wire after detailed route (um)
+     - M2 to M4
+     - M5 and M6
+     - M7
+   * - 821 trunk nets
+     - 1,237
+     - 11,904
+     - 12
+   * - 1,121 leaf nets
+     - 24,360
+     - 148
+     - 2
+
+The trunk keeps 91% of its wire on M5 to M7; what is left below is mostly the
+access to the buffers' M1 pins, but the own check ``clock_layers`` judges every
+length off M5 to M7. Leaf nets keep 99.4% of their wire on M2 to M4.

@@ -11,13 +11,12 @@ compares those with golden values, so that a fault in the live datapath raises
 flat in ASAP7 at 1.06 GHz (943 ps) with automotive derates.
 
 **Status: not signed off.** The RTL is frozen at commit e384ed4. The frozen
-netlist is synthesized, floorplanned, given its power grid and scan chains,
-placed and given its clock trees. Routing, GDS and the whole sign-off run have
-not yet been made on it, so most layout and timing checks of `signoff` have not
-run; `signoff/pending` lists every open item with its figure. The trial
-netlist was routed with no violation from the router, filled and streamed to
-GDS, with setup +14.5 ps at SS and hold -9.3 ps at FF after extraction; its
-detailed route needs about 40 GB and over three hours (run record 007).
+netlist has been built from an empty build folder through detailed routing
+with no router violation (3 h 15 min, 44.5 GB) and with no wire on the
+reserved M7 tracks (run record 008). The post-route ECO, finishing, GDS and
+the whole sign-off run were running on it when this was written, so most
+layout and timing checks of `signoff` have not yet judged it;
+`signoff/pending` lists every open item with its figure.
 
 ![Placed layout of the frozen RTL: twelve macros in one south row, logic band above, pins on the west, east and north edges](runs/placed.png)
 
@@ -42,10 +41,10 @@ lock,design,bench,mutants,coverage` on the frozen RTL at commit 05b1148.
 | SLVT at most 25% of instances | 5.5% after the clock tree (`make check-slvt_share`) | own check on the clock-tree database, run 005 |
 | Scan shift through every chain; no unknown control output after reset | 9 of 9 chains shift, 16,504 flops; 0 of 485 samples unknown in Icarus | `make check-scan_shift`, `check-xprop` on the clock-tree database, run 005 |
 | 1.5:1 outline at 52% utilization | die 303.37 x 202.23 um (61,351 um2), core 299.05 x 197.91 um, 52.0% | floorplan of e384ed4, `doc/plan.rst` |
-| One third of the M7 tracks reserved | trial netlist routed with no M7 wire, via landing or pin on a reserved track | run 007; frozen netlist not routed |
-| Clock routing above the leaf buffers on M5 to M7 | trial netlist: 10,466 um of trunk on M5 to M7 and 855 um below, mostly pin access but up to 40 um on M4 at a crowd of clock gates; frozen netlist not routed | run 007, open |
+| One third of the M7 tracks reserved | frozen netlist routed with no M7 wire, via landing or pin on a reserved track (route stage's walk; the own check `reserved_m7` runs in `make signoff`) | run 008, e384ed4 with the flow of 2ba7d7a |
+| Clock routing above the leaf buffers on M5 to M7 | frozen netlist: trunk 11,916 um on M5 to M7 and 1,237 um on M2 to M4 (91% above), mostly access to buffer pins; leaf nets 99.4% on M2 to M4 | run 008, open until the own check `clock_layers` passes |
 | Static drop within 2.5% per rail | not judged by sign-off (no routed wires); estimate 6.8% VDD, 8.0% VSS on the first placement | run 002, open |
-| Planned size about 50,000 cells, BANDS 2 to 8 | 101,134 cells at BANDS=2 (first synthesis 106,207 at 2, 112,694 at 4, 125,180 at 8) | synthesis of e384ed4, run 001 |
+| Planned size about 50,000 cells, BANDS 2 to 8 | 100,792 cells at BANDS=2 on this machine's Yosys 0.69 (101,134 at the freeze; first synthesis 106,207 at 2, 112,694 at 4, 125,180 at 8) | synthesis of e384ed4, runs 001 and 008 |
 | Bench coverage 90% of lines and branches | 98.9% lines, 98.1% branches | coverage, 05b1148 |
 | Mutants 85% of 30, 70% of 20 in control logic | 28 of 30, 20 of 20 | mutants, 05b1148 |
 
