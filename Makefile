@@ -78,7 +78,11 @@ cts_reads = build/place/ife.odb
 groute_reads = build/cts/ife.odb flow/scripts/clock_nets.tcl
 route_reads = build/groute/ife.odb flow/scripts/clock_nets.tcl
 eco_reads = build/route/ife.odb flow/scripts/extract.tcl
-finish_reads = build/eco/ife.odb
+# ECO=0 finishes the routed database as it is, without the post-route ECO.
+ECO ?= 1
+finish_source = $(if $(filter 0,$(ECO)),route,eco)
+finish_reads = build/$(finish_source)/ife.odb
+finish_settings = FINISH_SOURCE=$(finish_source)
 place_settings = PLACE_TIMING=$(PLACE_TIMING)
 
 build/floorplan/inputs.sha: $(floorplan_reads)
@@ -96,7 +100,7 @@ build/%/inputs.sha: FORCE | build/synth/ife.v build/synth/kit.tcl
 	$(call stamp,$($*_reads) flow/scripts/$*.tcl $(SESSION),$(shell openroad -version) THREADS=$(THREADS) $($*_settings))
 
 build/%/ife.odb: build/%/inputs.sha
-	$(OPENROAD) flow/scripts/$*.tcl > build/$*/ife.log 2>&1 || { tail -40 build/$*/ife.log; exit 1; }
+	FINISH_SOURCE=$(finish_source) $(OPENROAD) flow/scripts/$*.tcl > build/$*/ife.log 2>&1 || { tail -40 build/$*/ife.log; exit 1; }
 	grep -E '^[A-Z][A-Za-z0-9 ]*: ' build/$*/ife.log || true
 
 # Post-route ECO

@@ -1,7 +1,7 @@
 # Finishing: filler, supplies, final netlists, DEF and extracted parasitics
 
 source flow/scripts/session.tcl
-read_db build/eco/ife.odb
+read_db build/$::env(FINISH_SOURCE)/ife.odb
 set ::clock_tree_built 1
 read_constraints
 
