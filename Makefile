@@ -24,7 +24,7 @@ KIT_VARIABLES = TECH_LEF SC_LEF ADDITIONAL_LEFS WC_NLDM_LIB_FILES BC_NLDM_LIB_FI
 # What every stage session reads besides its own script and database
 SESSION = flow/scripts/session.tcl build/synth/kit.tcl constraints/func.sdc flow/tech/automotive.tcl
 
-.PHONY: all synth floorplan pdn scan place cts groute route eco finish gds views signoff ci ci-flow early check-floorplan ir-sources ir-estimate checks checks-bad clean FORCE
+.PHONY: all synth floorplan pdn scan place cts groute route eco finish picture gds views signoff ci ci-flow early check-floorplan ir-sources ir-estimate checks checks-bad clean FORCE
 .PRECIOUS: build/%/inputs.sha build/%/ife.odb build/synth/kit.sha
 
 all: cts
@@ -136,6 +136,17 @@ build/gds/ife.gds: build/gds/inputs.sha
 	  -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py > build/gds/ife.log 2>&1 || { tail -20 build/gds/ife.log; exit 1; }
 	! grep -E 'Cannot determine routing layers for via|Macro not found in LEF' build/gds/ife.log
 	ls -l $@
+
+# Layout picture
+# The README's copy is reduced with ImageMagick to keep the repository small.
+picture: runs/routed.png
+
+runs/routed.png: build/finish/ife.png
+	convert $< -resize 720x -colors 64 -strip $@
+
+build/finish/ife.png: build/finish/ife.odb flow/scripts/picture.tcl
+	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/scripts/picture.tcl > build/finish/picture.log 2>&1 \
+	  || { tail -20 build/finish/picture.log; exit 1; }
 
 # Hand-off views
 # One OpenROAD session a corner, since a session with several corners mixes their clock-to-output.

@@ -141,3 +141,33 @@ found no M7 wire, via landing or pin on a reserved track.
 The trunk keeps 91% of its wire on M5 to M7; what is left below is mostly the
 access to the buffers' M1 pins, but the own check ``clock_layers`` judges every
 length off M5 to M7. Leaf nets keep 99.4% of their wire on M2 to M4.
+
+Post-route ECO
+--------------
+
+The routed database was extracted with the kit's rules in a session of its
+own and read back for SS and FF:
+
+::
+
+    Timing after detailed route: setup WNS 13.1 ps, TNS 0.0 ps at SS, hold WNS -5.7 ps, TNS -147.1 ps at FF
+    [INFO RSZ-0046] Found 1351 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 742 hold buffers.
+    Hold repair: 1353 new or resized cells, 0 nets to reroute, 3.2 min
+    [ERROR DRT-1231] Pin misr\[1\].bank.band_misr\[0\].value\[24\]$_SDFF_PP0_/SE does not have access point
+    Error: eco.tcl, 115 DRT-1231
+
+The hold misses after routing are almost all on SRAM data and address inputs
+(worst ``compare.captured_memory.memory/wd_in[55]``), and the true misses were
+gone after about 100 buffers; the 8 ps margin took the rest of the 742. The
+new buffers were legalized with every other cell locked. Their nets had lost
+their wires when the resizer reconnected them, so the count of wires to
+destroy was zero. Detailed routing then stopped 8 minutes into its first
+iteration, at 34 GB, on a scan-enable pin of a register that the ECO did not
+touch. This is a known weakness of an incremental detailed route on a routed
+block. Next: route again with the wire of the net on each such pin destroyed as
+well, in a loop of the stage itself, and take a smaller margin, since most of
+the 742 buffers went to endpoints that were not failing.
+
+So that the whole sign-off run could be made in this session,
+``make signoff ECO=0`` finishes the routed database as it is.

@@ -18,10 +18,11 @@ the whole sign-off run were running on it when this was written, so most
 layout and timing checks of `signoff` have not yet judged it;
 `signoff/pending` lists every open item with its figure.
 
-![Placed layout of the frozen RTL: twelve macros in one south row, logic band above, pins on the west, east and north edges](runs/placed.png)
+![Routed layout of the frozen RTL: twelve macros in one south row, logic above them, pins on the west, east and north edges](runs/routed.png)
 
-Placed database of `make place` at commit e384ed4 (run record
-`runs/005-clock-trees.rst` names the run), shown as placement density.
+Signal and clock wires of the finished database (`make picture`) of the frozen
+RTL, routed with the flow of commit 2ba7d7a and finished without the ECO (run
+record 008). Supply straps are not drawn.
 
 ## Targets and measured results
 
