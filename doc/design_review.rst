@@ -107,7 +107,8 @@ case. The plan was fixed as below. Bench runs are those of the testbench
        clocked 20 to 41 ps ahead of their input registers at SS, and hold
        repair at FF added 4,770 buffers, 542 of them on SRAM input nets,
        against 6,759 on those nets when the SRAMs were clocked late. The
-       offset does not yet fit within the 80 ps skew limit (116 ps at SS).
+       offset does not yet fit within the 80 ps skew limit (116 ps at SS;
+       112.3 ps on the routed wires, run record 008).
    * - 9
      - medium
      - With one source point per bump at a 50 um pitch, the drop of a
@@ -118,8 +119,9 @@ case. The plan was fixed as below. Bench runs are those of the testbench
      - Sign-off's ir check on the first placed database, once with one point
        per bump and once with points over each pad. Both runs were made and
        could not judge the drop, because the placed database has no routed
-       wires to extract (runs record 002). Open until the first routed
-       database.
+       wires to extract (runs record 002). On the first routed database the
+       pad model reads 1.94% on VDD and 2.91% on VSS (run record 008), so the
+       VSS straps or bumps are still to be sized.
    * - 10
      - low
      - The injection mux was listed inside the input unit, although the test

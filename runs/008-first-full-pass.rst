@@ -3,8 +3,8 @@ First full pass of the frozen RTL
 
 The frozen RTL (commit e384ed4) was built with ``make route THREADS=8`` from
 an empty build folder on a fresh machine, with the flow scripts of commit
-2ba7d7a. This record is written as the stages finish; routing was running
-when its first part was committed.
+2ba7d7a, then finished without the post-route ECO and signed off whole with
+``make -j4 signoff ECO=0 SIGNOFF_FLAGS=--record`` (flow of commit 1736312).
 
 Synthesis and the stages to the clock tree
 ------------------------------------------
@@ -171,3 +171,126 @@ the 742 buffers went to endpoints that were not failing.
 
 So that the whole sign-off run could be made in this session,
 ``make signoff ECO=0`` finishes the routed database as it is.
+
+Finishing, GDS and views
+------------------------
+
+Finishing took 3 minutes, the GDS 203 MB, and each of the three views about
+a minute. The views' own timing, one corner a session, on the extracted wires:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+   * - SS
+     - +13.1
+     - +2.2
+   * - TT
+     - +188.6
+     - +6.5
+   * - FF
+     - +248.4
+     - -5.7 (TNS -142)
+
+The whole sign-off run
+----------------------
+
+``signoff run signoff/ife.toml --record`` ran every check in both modes at SS,
+TT and FF in 58 minutes and wrote ``runs/signoff.csv``. Its verdict was
+``SIGNOFF FAIL``: twelve checks failed only because their pending rows had
+nothing left to hold (rtl, placement, macros, grid, routing, antenna, power,
+drc, lvs, corners, parasitics, record), and those rows were taken out. The
+bench, gate-level simulation on the synthesized and the final netlist (24 of
+24), coverage, mutants, equivalence, crossings and every layout check passed
+except the four below, which stay open. The drc check ran the deck on 131 of
+the die's 651 windows, and lvs traced metal and vias to the cells' pins, since
+the kit has no LVS deck.
+
+::
+
+    OPEN  ir           1 of 2 items passed, 2636 s
+            fail drop/VSS: 2.9137 % (at most 2.5), 20.4 mV at clkbuf_leaf_644_clk_root43059_regs (31.914, 17.28)
+    OPEN  electrical   7 of 13 items passed, 1653 s
+            fail slew/func/SS: 446 pins over; worst _158337_/B 0.1442 ns (at most 0.07), _158408_/B 0.1441 ns (at most 0.07)
+    OPEN  slack        35 of 42 items passed, 1658 s
+            fail hold/func/FF: -0.005736 ns (at least 0), compare.captured_write_data_q[55]$_SDFFE_PP0P_/QN to compare.captured_memory.memory/wd_in[55]; 71 of 34621 endpoints miss
+            fail setup/shift/SS: -0.91936 ns (at least 0), rst_n to lens_shading.capture_tag[8]$_SDFF_PP0_/D; 13248 of 34621 endpoints miss
+            fail recovery/shift/SS: -0.27074 ns (at least 0), rst_n to main_reset_seen_by_safety.stage1_n$_ALDFF_PN_/RESETN; 4 of 8 endpoints miss
+    OPEN  clocks       14 of 16 items passed, 2196 s
+            fail slew/func/TT: 88.264 ps (at most 45), context_banks.banks[9].patterns[6]$_DFF_P_/CLK; 19 of 16512 pins over
+
+.. list-table::
+   :header-rows: 1
+
+   * - Worst slack (ps)
+     - func SS
+     - func TT
+     - func FF
+     - shift SS
+     - shift TT
+     - shift FF
+   * - setup
+     - +13.1
+     - +193.5
+     - +250.0
+     - -919.4 (``rst_n``)
+     - -486.6 (``rst_n``)
+     - -302.6 (``rst_n``)
+   * - hold
+     - +2.2
+     - +6.5
+     - -5.7
+     - +2.2
+     - +6.5
+     - -5.7
+   * - recovery
+     - +686.7
+     - +758.5
+     - +790.6
+     - -270.7
+     - -27.3
+     - +76.2
+
+Power on the workload is 115.9 mW at TT with 100% of the pins annotated, and
+the port skew of every edge is inside its budget (43.3 ps at SS against 47.2
+for ``clk``). The design is flat, so no flat timing across a hierarchy
+applies.
+
+Diagnosis and next fixes:
+
+* Shift reset paths. With ``test_mode`` at 1 the reset ports drive the whole
+  reset network, and the shift constraints bound every path from them into a
+  register to one functional period (943 ps), which the reset tree to 13,248
+  registers cannot meet. In shift the tester changes a reset at most once a
+  shift cycle, so the bound belongs at the shift period.
+* Hold at FF on SRAM inputs: the ECO stage, once it survives DRT-1231, with a
+  smaller margin.
+* Data transitions after routing (446 pins at SS) and 19 clock pins over 45 ps
+  at TT: repair_design on the extracted wires in the same ECO stage, and
+  stronger drivers on the slow leaf nets at the clock-tree stage.
+* VSS drop 2.91% in the south-west corner, where the nearest VSS bump is 33
+  um up: the M8 and M9 straps or the VSS bump rows are the next change of the
+  power grid, which reruns the flow from ``pdn``.
+* Skew: 112.3 ps at SS on the extracted wires (own check), the late tail of
+  the macro band described above.
+
+Own checks
+----------
+
+``make checks`` on the finished database with its SPEF:
+
+::
+
+    CHECK scan_shift PASS 9 of 9 chains shift correctly, 16504 flops
+    CHECK xprop PASS 0 of 485 samples with an unknown control output
+    CHECK slvt_share PASS 5.6% (6966 of 124401 cells) against 25%
+    CHECK skew FAIL 112.3 ps worst spread of register and SRAM clock arrivals against 80 ps
+    CHECK utilization PASS 52.0% as planned against 52% (within 2 points), 56.7% final
+    CHECK derates PASS 6 of 6 mode and corner pairs hold the timing table's derates and limits
+    CHECK clock_layers FAIL 453.2 um of trunk wire off M5 to M7 (98 of 821 trunk nets), 1121 leaf nets
+    CHECK reserved_m7 PASS 0 shapes in reserved M7 tracks; 125477 routed nets, 27000 special and 0 pin shapes checked
+
+These ran beside the drop run with point sources, outside ``make signoff``,
+which runs them again at its end.

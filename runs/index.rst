@@ -71,3 +71,11 @@ from the commit named in the record.
      - none at global route
      - 0 from the router
      - trial netlist, about 123,000 cells
+   * - ``008-first-full-pass``
+     - frozen netlist from an empty build to GDS, whole sign-off run
+     - +13.1 (func SS, extracted); -919 in shift from ``rst_n``
+     - 0 (func)
+     - -5.7 at FF
+     - none at global route
+     - 0 from the router; sign-off drc passes
+     - 100,792 cells synthesized, 124,401 routed

@@ -11,12 +11,15 @@ compares those with golden values, so that a fault in the live datapath raises
 flat in ASAP7 at 1.06 GHz (943 ps) with automotive derates.
 
 **Status: not signed off.** The RTL is frozen at commit e384ed4. The frozen
-netlist has been built from an empty build folder through detailed routing
-with no router violation (3 h 15 min, 44.5 GB) and with no wire on the
-reserved M7 tracks (run record 008). The post-route ECO, finishing, GDS and
-the whole sign-off run were running on it when this was written, so most
-layout and timing checks of `signoff` have not yet judged it;
-`signoff/pending` lists every open item with its figure.
+netlist has been built from an empty build folder to GDS (detailed route with
+no router violation in 3 h 15 min at 44.5 GB, nothing on the reserved M7
+tracks) and signed off whole in both modes at SS, TT and FF (run record 008).
+Every check of `signoff` passes except four that stay open in
+`signoff/pending`: hold at FF (-5.7 ps on SRAM inputs, since the post-route
+ECO stopped in detailed routing), the reset bound of the shift mode, data and
+clock transitions after routing, and the VSS drop (2.91% against 2.5%). Of
+the own checks, skew (112.3 ps against 80) and the clock layers (453 um of
+trunk off M5 to M7) fail.
 
 ![Routed layout of the frozen RTL: twelve macros in one south row, logic above them, pins on the west, east and north edges](runs/routed.png)
 
@@ -26,28 +29,29 @@ record 008). Supply straps are not drawn.
 
 ## Targets and measured results
 
-Figures come from the commit and run named in each row. Bench, coverage and
-mutant figures are from `signoff run signoff/ife.toml --only
-lock,design,bench,mutants,coverage` on the frozen RTL at commit 05b1148.
+Figures come from the commit and run named in each row. The whole run of run
+record 008 is `signoff run signoff/ife.toml --record` on the routed frozen
+netlist, finished without the ECO, from `make signoff ECO=0` at commit
+1736312; its figures are in `runs/signoff.csv`.
 
 | Target (specification) | Measured | Where from |
 |---|---|---|
-| Frame period of a 2048x1536 frame, at most 790,000 cycles | 789,504 | bench run `test=workload`, 05b1148 |
-| Self-test slot, at most 4,400 cycles after the last input pixel | 4,197 (worst over all runs) | bench, 05b1148 |
-| Alarm within 27 cycles of the last test pixel at tap 4 | 19 in the bench's runs; 20 at the worst of 50 sclk phases swept by hand | bench, 05b1148 |
-| Main clock 943 ps at SS with OCV, aging and 28 ps uncertainty | placed: WNS +33.2 ps, TNS 0 (functional mode, ideal clocks); after the clock tree: WNS +1.5 ps, TNS 0 (flow's view, `scan_en` aside); not routed | runs 006 and 005, e384ed4 |
-| Hold at FF, 8 ps uncertainty | after the clock tree: WNS -7.0 ps, TNS -71.6 ps; not routed | run 005, e384ed4 with the stage of 918adac |
-| Max transition 70 ps data, 45 ps clock | clock tree: 3 clock pins over 45 ps, worst 48.8 ps; data nets not yet judged after routing | run 005, open |
-| Clock skew within 80 ps | after the clock tree: 116.4 ps at SS, 65.3 ps at FF (widest of late and early spreads, SRAMs included; `make check-skew`) | run 005, open |
-| SLVT at most 25% of instances | 5.5% after the clock tree (`make check-slvt_share`) | own check on the clock-tree database, run 005 |
-| Scan shift through every chain; no unknown control output after reset | 9 of 9 chains shift, 16,504 flops; 0 of 485 samples unknown in Icarus | `make check-scan_shift`, `check-xprop` on the clock-tree database, run 005 |
-| 1.5:1 outline at 52% utilization | die 303.37 x 202.23 um (61,351 um2), core 299.05 x 197.91 um, 52.0% | floorplan of e384ed4, `doc/plan.rst` |
-| One third of the M7 tracks reserved | frozen netlist routed with no M7 wire, via landing or pin on a reserved track (route stage's walk; the own check `reserved_m7` runs in `make signoff`) | run 008, e384ed4 with the flow of 2ba7d7a |
-| Clock routing above the leaf buffers on M5 to M7 | frozen netlist: trunk 11,916 um on M5 to M7 and 1,237 um on M2 to M4 (91% above), mostly access to buffer pins; leaf nets 99.4% on M2 to M4 | run 008, open until the own check `clock_layers` passes |
-| Static drop within 2.5% per rail | not judged by sign-off (no routed wires); estimate 6.8% VDD, 8.0% VSS on the first placement | run 002, open |
+| Frame period of a 2048x1536 frame, at most 790,000 cycles | 789,504 | bench run `test=workload`, whole run of run 008 (`make signoff ECO=0` at 1736312) |
+| Self-test slot, at most 4,400 cycles after the last input pixel | 4,197 (worst over all runs) | bench, whole run of run 008 (`make signoff ECO=0` at 1736312) |
+| Alarm within 27 cycles of the last test pixel at tap 4 | 19 in the bench's runs; 20 at the worst of 50 sclk phases swept by hand | bench, whole run of run 008 (`make signoff ECO=0` at 1736312); the sweep at 05b1148 |
+| Main clock 943 ps at SS with OCV, aging and 28 ps uncertainty | routed and extracted: functional setup WNS +13.1 ps at SS; shift mode -919.4 ps from `rst_n` under the reset bound (open) | whole run of run 008 (`make signoff ECO=0` at 1736312) |
+| Hold at FF, 8 ps uncertainty | routed: WNS -5.7 ps, 71 of 34,621 endpoints on SRAM inputs (open; the ECO stage stopped on DRT-1231) | whole run of run 008 (`make signoff ECO=0` at 1736312) |
+| Max transition 70 ps data, 45 ps clock | routed: 446 data pins over 70 ps at SS (worst 144.2 ps); 19 clock pins over 45 ps at TT (worst 88.3 ps); open | whole run of run 008 (`make signoff ECO=0` at 1736312) |
+| Clock skew within 80 ps | routed, with the SPEF: 112.3 ps at SS (widest of late and early spreads, SRAMs included; `make check-skew`), open; port skew passes sign-off (43.3 ps against 47.2 at SS) | run 008, 1736312 |
+| SLVT at most 25% of instances | 5.6% of the routed database (`make check-slvt_share`) | run 008, 1736312 |
+| Scan shift through every chain; no unknown control output after reset | 9 of 9 chains shift, 16,504 flops; 0 of 485 samples unknown in Icarus | `make check-scan_shift`, `check-xprop` on the routed database, run 008 |
+| 1.5:1 outline at 52% utilization | die 303.37 x 202.23 um (61,351 um2), core 299.05 x 197.91 um, 52.0% as planned (56.7% final) | floorplan of e384ed4, `doc/plan.rst`; `make check-utilization`, run 008 |
+| One third of the M7 tracks reserved | routed: no M7 wire, via landing or pin on a reserved track (`make check-reserved_m7` passes) | run 008, 1736312 |
+| Clock routing above the leaf buffers on M5 to M7 | routed: 453.2 um of trunk wire off M5 to M7 on 98 of 821 trunk nets besides pin access (`make check-clock_layers` fails); open | run 008, 1736312 |
+| Static drop within 2.5% per rail | VDD 1.94%, VSS 2.91% (20.4 mV) with points over each pad, at 115.9 mW; open | whole run of run 008 (`make signoff ECO=0` at 1736312) |
 | Planned size about 50,000 cells, BANDS 2 to 8 | 100,792 cells at BANDS=2 on this machine's Yosys 0.69 (101,134 at the freeze; first synthesis 106,207 at 2, 112,694 at 4, 125,180 at 8) | synthesis of e384ed4, runs 001 and 008 |
-| Bench coverage 90% of lines and branches | 98.9% lines, 98.1% branches | coverage, 05b1148 |
-| Mutants 85% of 30, 70% of 20 in control logic | 28 of 30, 20 of 20 | mutants, 05b1148 |
+| Bench coverage 90% of lines and branches | 98.9% lines, 98.1% branches | whole run of run 008 (`make signoff ECO=0` at 1736312) |
+| Mutants 85% of 30, 70% of 20 in control logic | 28 of 30, 20 of 20 | whole run of run 008 (`make signoff ECO=0` at 1736312) |
 
 The design is flat, so no flat timing across a hierarchy applies. Open items
 are listed in `signoff/pending`.
@@ -79,7 +83,7 @@ RTL changes only as an ECO patch. The outline that 52% utilization gives on a
 
 The tools are those of the machine: Verilator, Yosys (with `read_slang`),
 OpenROAD and OpenSTA, OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7
-platform, KLayout, Python 3 with NumPy, and the sign-off command `signoff`,
+platform, KLayout, ImageMagick (`convert`, for `make picture`), Python 3 with NumPy, and the sign-off command `signoff`,
 which the project needs for every check of its own limits. Only `SIGNOFF PASS`
 from `signoff` counts as signed off.
 
@@ -105,8 +109,11 @@ reserved M7 tracks. `make checks-bad` runs each of them on a faulty copy of
 its input, where each must fail. `python3 model/gen_cases.py` regenerates the
 bench's scripts.
 
-The stages after `cts` are written but have not yet run on the frozen netlist:
-the routing, finishing, GDS and view stages were developed on the earlier
-netlist of commit 0eeedb9. `make signoff` builds the layout, runs the whole
-sign-off run and the drop with one source point a bump, then the own checks on
-the finished database; it has not yet been run end to end.
+`make signoff` builds the layout, runs the whole sign-off run and the drop with
+one source point a bump, then the own checks on the finished database. From an
+empty build folder on this machine (15 cores, 47 GB, eight threads a stage),
+`make route` took 5 h 15 min, most of it the detailed route (3 h 15 min, 44.5
+GB). `make signoff` then stopped in the ECO stage on DRT-1231 after 28
+minutes, so the layout was finished without it: `make -j4 signoff ECO=0` built
+the finished database, GDS and views in 7 minutes and ran the whole sign-off
+run in 58 minutes (run record 008).
