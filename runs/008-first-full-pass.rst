@@ -294,3 +294,15 @@ Own checks
 
 These ran beside the drop run with point sources, outside ``make signoff``,
 which runs them again at its end.
+
+Shift reset bound
+-----------------
+
+The shift constraints now bound the paths from ``rst_n`` and ``srst_n`` into
+registers to one shift period (10 ns) instead of one functional period
+(commit after 262febd). ``signoff run --only slack,exceptions,sdc,constrained``
+on the same finished database then passed setup and recovery in both modes at
+every corner; slack kept only the hold miss at FF (40 of 42 items), which now
+shows in both modes. The recorded figures in ``runs/signoff.csv`` are still
+those of the whole run above, so ``setup_slack_ns`` there reads the old shift
+bound until the next whole run with ``--record``.
