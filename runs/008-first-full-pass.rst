@@ -300,7 +300,7 @@ Shift reset bound
 
 The shift constraints now bound the paths from ``rst_n`` and ``srst_n`` into
 registers to one shift period (10 ns) instead of one functional period
-(commit after 262febd). ``signoff run --only slack,exceptions,sdc,constrained``
+(commit 79b0e43). ``signoff run --only slack,exceptions,sdc,constrained``
 on the same finished database then passed setup and recovery in both modes at
 every corner; slack kept only the hold miss at FF (40 of 42 items), which now
 shows in both modes. The recorded figures in ``runs/signoff.csv`` are still

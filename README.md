@@ -41,7 +41,7 @@ netlist, finished without the ECO, from `make signoff ECO=0` at commit
 | Frame period of a 2048x1536 frame, at most 790,000 cycles | 789,504 | bench run `test=workload`, whole run of run 008 (`make signoff ECO=0` at 1736312) |
 | Self-test slot, at most 4,400 cycles after the last input pixel | 4,197 (worst over all runs) | bench, whole run of run 008 (`make signoff ECO=0` at 1736312) |
 | Alarm within 27 cycles of the last test pixel at tap 4 | 19 in the bench's runs; 20 at the worst of 50 sclk phases swept by hand | bench, whole run of run 008 (`make signoff ECO=0` at 1736312); the sweep at 05b1148 |
-| Main clock 943 ps at SS with OCV, aging and 28 ps uncertainty | routed and extracted: functional setup WNS +13.1 ps at SS; shift mode -919.4 ps from `rst_n` under the old reset bound, passing with the bound at the shift period (`--only slack` after 262febd) | whole run of run 008 (`make signoff ECO=0` at 1736312) |
+| Main clock 943 ps at SS with OCV, aging and 28 ps uncertainty | routed and extracted: functional setup WNS +13.1 ps at SS; shift mode -919.4 ps from `rst_n` under the old reset bound, passing with the bound at the shift period (`--only slack` at 79b0e43) | whole run of run 008 (`make signoff ECO=0` at 1736312) |
 | Hold at FF, 8 ps uncertainty | routed: WNS -5.7 ps, 71 of 34,621 endpoints on SRAM inputs (open; the ECO stage stopped on DRT-1231) | whole run of run 008 (`make signoff ECO=0` at 1736312) |
 | Max transition 70 ps data, 45 ps clock | routed: 446 data pins over 70 ps at SS (worst 144.2 ps); 19 clock pins over 45 ps at TT (worst 88.3 ps); open | whole run of run 008 (`make signoff ECO=0` at 1736312) |
 | Clock skew within 80 ps | routed, with the SPEF: 112.3 ps at SS (widest of late and early spreads, SRAMs included; `make check-skew`), open; port skew passes sign-off (43.3 ps against 47.2 at SS) | run 008, 1736312 |
