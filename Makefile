@@ -78,8 +78,9 @@ cts_reads = build/place/ife.odb
 groute_reads = build/cts/ife.odb flow/scripts/clock_nets.tcl
 route_reads = build/groute/ife.odb flow/scripts/clock_nets.tcl
 eco_reads = build/route/ife.odb flow/scripts/extract.tcl
-# ECO=0 finishes the routed database as it is, without the post-route ECO.
-ECO ?= 1
+# ECO=1 puts the post-route ECO between routing and finishing. On this block its detailed route
+# still stops on DRT-1231, so by default the routed database is finished as it is.
+ECO ?= 0
 finish_source = $(if $(filter 0,$(ECO)),route,eco)
 finish_reads = build/$(finish_source)/ife.odb
 finish_settings = FINISH_SOURCE=$(finish_source)

@@ -101,7 +101,7 @@ endpoint, an unmatched constraint, an illegal macro or an unconnected supply),
 The flow's stages are `make synth`, `floorplan`, `pdn`, `scan`, `place`, `cts`,
 `groute` (global route and repair on its parasitics), `route` (detailed route),
 `eco` (hold repair at FF on the extracted routed database, then incremental
-routing), `finish` (fill, final netlist, DEF, SPEF), `gds` (KLayout) and
+routing; only with `ECO=1`), `finish` (fill, final netlist, DEF, SPEF), `gds` (KLayout) and
 `views` (LEF, Liberty at SS, TT and FF, one session a corner, and SDC). Each stage saves `build/<stage>/ife.odb` and reruns
 only when the content of its inputs changes. `make checks` runs the project's
 own checks on a database (`CHECK_DB`, by default the routed one): scan shift
@@ -115,7 +115,7 @@ bench's scripts.
 one source point a bump, then the own checks on the finished database. From an
 empty build folder on this machine (15 cores, 47 GB, eight threads a stage),
 `make route` took 5 h 15 min, most of it the detailed route (3 h 15 min, 44.5
-GB). `make signoff` then stopped in the ECO stage on DRT-1231 after 28
-minutes, so the layout was finished without it: `make -j4 signoff ECO=0` built
-the finished database, GDS and views in 7 minutes and ran the whole sign-off
-run in 58 minutes (run record 008).
+GB). The ECO stage (`make signoff ECO=1`) stopped on DRT-1231 after 28
+minutes, so by default the layout is finished without it: `make -j4 signoff
+ECO=0` built the finished database, GDS and views in 7 minutes and ran the
+whole sign-off run in 58 minutes (run record 008).
