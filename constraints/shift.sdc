@@ -97,11 +97,9 @@ set_output_delay {*}$safety_reference -max 420 [get_ports {scan_out[8]}]
 set_output_delay {*}$safety_reference -min 0 [get_ports {scan_out[8]}]
 
 # Resets
-# In shift rst_n and srst_n drive the resets of both domains directly, through the whole reset
-# network. The tester changes a reset at most once a shift cycle, so paths into registers are
-# bounded to one shift period instead of timed against either clock. The functional period that
-# bounds them in the functional mode can't be met here, where a reset reaches 13,000 registers.
-# Toward the gated port outputs they keep the west edge's budget, which shift gives every port.
+# In shift rst_n and srst_n drive the resets of both domains directly. Into registers they are
+# bounded to one functional clk period, as in the functional mode, instead of timed against either
+# clock. Toward the gated port outputs they keep the west edge's budget, which shift gives every port.
 set_input_delay {*}$main_reference -max 380 [get_ports rst_n]
 set_input_delay {*}$main_reference -min 0 [get_ports rst_n]
 set_input_delay {*}$safety_reference -max 380 [get_ports srst_n]
@@ -110,7 +108,7 @@ set_input_delay {*}$safety_reference -min 0 [get_ports srst_n]
 # sfy_rsp_valid also fall with their reset, through the synchronizer's clear. Those paths are timed
 # for setup and hold against the port budgets of their own clock, since under the bound the 2.6 ns
 # safety budget would leave them no room.
-set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_n srst_n}] -to [all_registers]
+set_max_delay 943 -ignore_clock_latency -from [get_ports {rst_n srst_n}] -to [all_registers]
 # The tester holds the resets still while it shifts, so their hold against either clock is not checked.
 set_false_path -hold -from [get_ports {rst_n srst_n}] -to [all_registers]
 

@@ -298,11 +298,23 @@ which runs them again at its end.
 Shift reset bound
 -----------------
 
-The shift constraints now bound the paths from ``rst_n`` and ``srst_n`` into
-registers to one shift period (10 ns) instead of one functional period
-(commit 79b0e43). ``signoff run --only slack,exceptions,sdc,constrained``
-on the same finished database then passed setup and recovery in both modes at
-every corner; slack kept only the hold miss at FF (40 of 42 items), which now
-shows in both modes. The recorded figures in ``runs/signoff.csv`` are still
-those of the whole run above, so ``setup_slack_ns`` there reads the old shift
-bound until the next whole run with ``--record``.
+A first fix bounded the paths from ``rst_n`` and ``srst_n`` into registers to
+one shift period (10 ns) instead of one functional period (commit 79b0e43).
+``signoff run --only slack,exceptions,sdc,constrained`` on the same finished
+database then passed setup and recovery in both modes, but the sdc check
+failed it on the specification's cap on any maximum delay:
+
+::
+
+    FAIL  sdc          22 of 23 items passed, 1578 s
+            fail limits/shift: set_max_delay: 10 (at most 0.943)
+
+So the change was taken back and the shift misses stay open. The bound must
+stay at or under 943 ps, so the fix has to come from the reset network itself
+(a faster distribution in shift, or the bypass taken after the
+synchronizers' tree) or from timing the resets against the shift clocks
+without a maximum delay.
+
+The drop run with one source point a bump, at the end of ``make signoff``,
+read 4.16% on VDD and 4.33% on VSS, against 1.94% and 2.91% with points over
+each pad.

@@ -17,9 +17,9 @@ tracks) and signed off whole in both modes at SS, TT and FF (run record 008).
 Every check of `signoff` passes except four that stay open in
 `signoff/pending`: hold at FF (-5.7 ps on SRAM inputs, since the post-route
 ECO stopped in detailed routing), data and clock transitions after routing,
-and the VSS drop (2.91% against 2.5%). The reset bound of the shift mode,
-which failed in that run, was moved to the shift period afterwards and passes
-in a run of the timing checks alone. Of
+the VSS drop (2.91% against 2.5%), and the reset bound of the shift mode (a
+bound at the shift period passed timing but broke the specification's 943 ps
+cap on maximum delays, and was taken back). Of
 the own checks, skew (112.3 ps against 80) and the clock layers (453 um of
 trunk off M5 to M7) fail.
 
@@ -41,7 +41,7 @@ netlist, finished without the ECO, from `make signoff ECO=0` at commit
 | Frame period of a 2048x1536 frame, at most 790,000 cycles | 789,504 | bench run `test=workload`, whole run of run 008 (`make signoff ECO=0` at 1736312) |
 | Self-test slot, at most 4,400 cycles after the last input pixel | 4,197 (worst over all runs) | bench, whole run of run 008 (`make signoff ECO=0` at 1736312) |
 | Alarm within 27 cycles of the last test pixel at tap 4 | 19 in the bench's runs; 20 at the worst of 50 sclk phases swept by hand | bench, whole run of run 008 (`make signoff ECO=0` at 1736312); the sweep at 05b1148 |
-| Main clock 943 ps at SS with OCV, aging and 28 ps uncertainty | routed and extracted: functional setup WNS +13.1 ps at SS; shift mode -919.4 ps from `rst_n` under the old reset bound, passing with the bound at the shift period (`--only slack` at 79b0e43) | whole run of run 008 (`make signoff ECO=0` at 1736312) |
+| Main clock 943 ps at SS with OCV, aging and 28 ps uncertainty | routed and extracted: functional setup WNS +13.1 ps at SS; shift mode -919.4 ps from `rst_n` under the 943 ps reset bound (open) | whole run of run 008 (`make signoff ECO=0` at 1736312) |
 | Hold at FF, 8 ps uncertainty | routed: WNS -5.7 ps, 71 of 34,621 endpoints on SRAM inputs (open; the ECO stage stopped on DRT-1231) | whole run of run 008 (`make signoff ECO=0` at 1736312) |
 | Max transition 70 ps data, 45 ps clock | routed: 446 data pins over 70 ps at SS (worst 144.2 ps); 19 clock pins over 45 ps at TT (worst 88.3 ps); open | whole run of run 008 (`make signoff ECO=0` at 1736312) |
 | Clock skew within 80 ps | routed, with the SPEF: 112.3 ps at SS (widest of late and early spreads, SRAMs included; `make check-skew`), open; port skew passes sign-off (43.3 ps against 47.2 at SS) | run 008, 1736312 |
@@ -50,7 +50,7 @@ netlist, finished without the ECO, from `make signoff ECO=0` at commit
 | 1.5:1 outline at 52% utilization | die 303.37 x 202.23 um (61,351 um2), core 299.05 x 197.91 um, 52.0% as planned (56.7% final) | floorplan of e384ed4, `doc/plan.rst`; `make check-utilization`, run 008 |
 | One third of the M7 tracks reserved | routed: no M7 wire, via landing or pin on a reserved track (`make check-reserved_m7` passes) | run 008, 1736312 |
 | Clock routing above the leaf buffers on M5 to M7 | routed: 453.2 um of trunk wire off M5 to M7 on 98 of 821 trunk nets besides pin access (`make check-clock_layers` fails); open | run 008, 1736312 |
-| Static drop within 2.5% per rail | VDD 1.94%, VSS 2.91% (20.4 mV) with points over each pad, at 115.9 mW; open | whole run of run 008 (`make signoff ECO=0` at 1736312) |
+| Static drop within 2.5% per rail | VDD 1.94%, VSS 2.91% (20.4 mV) with points over each pad, at 115.9 mW; 4.16% and 4.33% with one point a bump; open | whole run of run 008 (`make signoff ECO=0` at 1736312) |
 | Planned size about 50,000 cells, BANDS 2 to 8 | 100,792 cells at BANDS=2 on this machine's Yosys 0.69 (101,134 at the freeze; first synthesis 106,207 at 2, 112,694 at 4, 125,180 at 8) | synthesis of e384ed4, runs 001 and 008 |
 | Bench coverage 90% of lines and branches | 98.9% lines, 98.1% branches | whole run of run 008 (`make signoff ECO=0` at 1736312) |
 | Mutants 85% of 30, 70% of 20 in control logic | 28 of 30, 20 of 20 | whole run of run 008 (`make signoff ECO=0` at 1736312) |
@@ -117,5 +117,6 @@ empty build folder on this machine (15 cores, 47 GB, eight threads a stage),
 `make route` took 5 h 15 min, most of it the detailed route (3 h 15 min, 44.5
 GB). The ECO stage (`make signoff ECO=1`) stopped on DRT-1231 after 28
 minutes, so by default the layout is finished without it: `make -j4 signoff
-ECO=0` built the finished database, GDS and views in 7 minutes and ran the
-whole sign-off run in 58 minutes (run record 008).
+ECO=0` built the finished database, GDS and views in 7 minutes, then ran the
+whole sign-off run (58 minutes), the drop with point sources and the own
+checks, 94 minutes in all (run record 008).
