@@ -12,6 +12,9 @@ export THREADS ?= 8
 # against 40.2 GB) and the route went on in swap on this 47 GB machine (run record 010), so the
 # default stays at 8, which fits in memory. Pinned, as THREADS is.
 ROUTE_THREADS ?= 8
+# The ECO's detailed route has its own count, so that the routed database of either count can be
+# taken through the ECO at the count that fits in memory.
+ECO_THREADS ?= 8
 export QT_QPA_PLATFORM ?= offscreen
 export PLACE_TIMING ?= 1
 
@@ -91,7 +94,7 @@ finish_reads = build/$(finish_source)/ife.odb
 finish_settings = FINISH_SOURCE=$(finish_source)
 place_settings = PLACE_TIMING=$(PLACE_TIMING)
 route_threads = $(ROUTE_THREADS)
-eco_settings = ROUTE_THREADS=$(ROUTE_THREADS)
+eco_settings = ECO_THREADS=$(ECO_THREADS)
 
 build/floorplan/inputs.sha: $(floorplan_reads)
 build/pdn/inputs.sha: $(pdn_reads)
@@ -124,7 +127,7 @@ build/eco/ife.odb: build/eco/inputs.sha
 	rm -f build/eco/no_access.txt build/eco/route_*.log
 	for attempt in $$(seq $(ECO_ATTEMPTS)); do \
 	  log=build/eco/route_$$attempt.log; \
-	  if ECO_NO_ACCESS=build/eco/no_access.txt THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/scripts/eco_route.tcl > $$log 2>&1; then \
+	  if ECO_NO_ACCESS=build/eco/no_access.txt THREADS=$(ECO_THREADS) $(OPENROAD) flow/scripts/eco_route.tcl > $$log 2>&1; then \
 	    grep -E '^[A-Z][A-Za-z0-9 ]*: ' $$log; exit 0; \
 	  fi; \
 	  pins=$$(sed -n -E 's/^\[ERROR DRT-1231\] Pin (.*) does not have access point.*/\1/p' $$log); \

@@ -1,4 +1,4 @@
-# Post-route ECO: hold repair at FF on extracted parasitics, then incremental routing
+# Post-route ECO: hold repair at FF and SS on extracted parasitics, then incremental routing
 
 set timing_corners {SS FF}
 source flow/scripts/session.tcl
@@ -14,46 +14,86 @@ proc minutes {start} {
 }
 
 # Timing on the routed wires
-# One SPEF serves both corners, read once for each, since a single read annotates one corner.
-read_spef -corner SS build/eco/route.spef
-read_spef -corner FF build/eco/route.spef
-
-# Hold at FF is judged with FF's own derates, as sign-off times it, and setup with the envelope.
-# scan_en misses setup by its own input delay, so its setup paths stay out of the summary.
-proc report_timing_summary {label} {
-  set_false_path -setup -from [get_ports scan_en]
-  apply_derates envelope
-  set setup [list [worst_slack -max -scene SS] [total_negative_slack -max -scene SS]]
-  apply_derates FF
-  set hold [list [worst_slack -min -scene FF] [total_negative_slack -min -scene FF]]
-  unset_path_exceptions -setup -from [get_ports scan_en]
-  puts [format "Timing %s: setup WNS %.1f ps, TNS %.1f ps at SS, hold WNS %.1f ps, TNS %.1f ps at FF" \
-    $label {*}$setup {*}$hold]
-}
-report_timing_summary "after detailed route"
-
-# Slew repair
-# Data transitions are repaired on the extracted wires, with a margin for the wires that the new
-# buffers' nets get from the router. Hold repair follows, so that it sees the repaired slews.
+# The nets that the repair makes or changes get placement estimates: the estimate is made first
+# and the SPEF read over it, so every routed net keeps its extracted wires. Without an estimate
+# the timer gives such nets the library's wire-load model. One SPEF serves both corners, read once
+# for each, since a single read annotates one corner.
 set start [clock seconds]
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
-
 set_routing_layers -signal [join $::automotive::signal_range -] -clock [join $::automotive::clock_trunk_range -]
 global_route -start_incremental
+estimate_parasitics -placement
+read_spef -corner SS build/eco/route.spef
+read_spef -corner FF build/eco/route.spef
+
+# Hold is judged at each corner with that corner's derates, as sign-off times it, and setup with
+# the envelope. The timer applies one set of derates to every corner at once, so each figure is
+# read under its own set. The envelope's set is SS's. scan_en misses setup by its own input delay,
+# so its setup paths stay out of the summary.
+proc report_timing_summary {label} {
+  set_false_path -setup -from [get_ports scan_en]
+  apply_derates envelope
+  set setup [list [worst_slack -max -scene SS] [total_negative_slack -max -scene SS]]
+  set hold_ss [list [worst_slack -min -scene SS] [total_negative_slack -min -scene SS]]
+  apply_derates FF
+  set hold_ff [list [worst_slack -min -scene FF] [total_negative_slack -min -scene FF]]
+  apply_derates envelope
+  unset_path_exceptions -setup -from [get_ports scan_en]
+  puts [format "Timing %s: setup WNS %.1f ps, TNS %.1f ps at SS, hold WNS %.1f ps, TNS %.1f ps at SS,\
+    WNS %.1f ps, TNS %.1f ps at FF" $label {*}$setup {*}$hold_ss {*}$hold_ff]
+}
+report_timing_summary "after detailed route"
+
+# Transitions
+# No slew repair here. On the routed database of run record 010, repair_design with a 10% margin
+# on these wires cleared 506 of the 514 pins over their limit but took setup at SS from +7.7 ps to
+# -62.5 ps with estimates on its new nets (-38.3 ps with the wire-load model), so transitions are
+# left to the stages before routing, and this stage counts them.
 set_false_path -setup -from [get_ports scan_en]
-repair_design -slew_margin 10 -verbose
 
 # Hold repair
-# This session reads the same hold slack at FF as sign-off on the same database, so the margin
-# only covers the wires that the new buffers' nets get from the router. Setup keeps its own
-# slack, since repair_timing does not trade setup for hold.
+# This session reads the same hold slack as sign-off on the same database, so the margin only
+# covers the wires that the new buffers' nets get from the router. Hold is repaired first at FF
+# under FF's derates. The repair judges every corner under the derates of the moment, and the
+# envelope's set, which times SS as sign-off does, times FF with SS's late clock derate, so a
+# second pass under it would also buffer FF endpoints that pass. The second pass is therefore
+# kept to the endpoints that miss at SS: the others that the envelope flags at FF are left out of
+# it by a false hold path, removed again after the pass. Setup keeps its own slack, since
+# repair_timing does not trade setup for hold.
 set hold_margin 2
 apply_derates FF
 repair_timing -hold -hold_margin $hold_margin -verbose
 apply_derates envelope
+proc hold_endpoints {scene margin} {
+  set pins [dict create]
+  foreach path [find_timing_paths -path_delay min -scenes $scene -slack_max $margin \
+                  -group_path_count 1000000 -endpoint_path_count 1] {
+    set pin [$path pin]
+    dict set pins [get_full_name $pin] $pin
+  }
+  return $pins
+}
+set at_ss [hold_endpoints SS $hold_margin]
+set left_out {}
+dict for {name pin} [hold_endpoints FF $hold_margin] {
+  if {![dict exists $at_ss $name]} {
+    lappend left_out $pin
+  }
+}
+puts "ECO hold: [dict size $at_ss] endpoints under $hold_margin ps at SS after the pass at FF,\
+[llength $left_out] more that the envelope flags at FF left out"
+if {[dict size $at_ss]} {
+  if {[llength $left_out]} {
+    set_false_path -hold -to $left_out
+  }
+  repair_timing -hold -hold_margin $hold_margin -verbose
+  if {[llength $left_out]} {
+    unset_path_exceptions -hold -to $left_out
+  }
+}
 unset_path_exceptions -setup -from [get_ports scan_en]
 
 # Legalization of the new cells
@@ -115,10 +155,10 @@ global_route -end_incremental -congestion_report_file build/eco/congestion.rpt
 global_connect
 puts "ECO repair: [llength $changed] new, resized or moved cells,\
 [dict size $touched] nets to route again ($rerouted had wires), [minutes $start] min"
-report_timing_summary "after the ECO's repair, new nets at global route"
+report_timing_summary "after the ECO's repair, new nets with placement estimates"
 if {[catch {sta::max_slew_violation_count} over]} {
   set over "not counted ($over)"
 }
-puts "ECO repair: $over pins over their transition limit, the new nets without wires"
+puts "ECO repair: $over pins over their transition limit, the new nets with placement estimates"
 
 write_db build/eco/repaired.odb
