@@ -1,17 +1,17 @@
 name,figure,value
-ife,bench_alarm_cycles,19
+ife,bench_alarm_cycles,20
 ife,bench_frame_cycles,789504
 ife,bench_selftest_cycles,4197
-ife,cell_area_um2,17197.2
+ife,cell_area_um2,17113.8
 ife,core_area_um2,59185.4
 ife,die_area_um2,61350.9
-ife,excepted_endpoints,26870
+ife,excepted_endpoints,208
 ife,exceptions,16
-ife,hold_slack_ns,-0.005736
+ife,hold_slack_ns,-0.012638
 ife,max_delays_ns,0.943
 ife,period_ns,0.943
-ife,power_mw,115.876
-ife,setup_slack_ns,-0.919356
+ife,power_mw,115.854
+ife,setup_slack_ns,0.007698
 ife,synth_cells,100780
-ife,timed_endpoints,69478
-ife,wire_length_um,688494
+ife,timed_endpoints,69470
+ife,wire_length_um,686993
