@@ -218,10 +218,8 @@ pitch, M8 straps of 1.6 um across the block with one of each net every 10.8 um,
 and vertical M9 straps of 3.2 um, VDD and VSS alternately 5.4 um apart. The M9
 straps are the supply pins, 27 of VDD and 28 of VSS, each net at a 10.8 um
 pitch. M7 holds only short via landings between M6 and M8, all on free tracks.
-The tables come from the finished layout of run record *The changed flow
-routed*, which has this grid. The layout of run record *First full pass of the
-frozen RTL*, from which the drop figures below come, still had the earlier
-grid: M8 straps of each net every 21.6 um and M9 straps of 1.6 um.
+The tables and the drop figures below come from the finished layout of run
+record *The changed flow routed*, which has this grid.
 
 The drop was computed with the chip's bumps on a 50 um pitch for each rail,
 VSS half a pitch from VDD in both directions, so that the two rails form a
@@ -237,9 +235,10 @@ when pipe 1 is placed 247.746 um above pipe 0 at the same x, which leaves a
 channel of 45.516 um. An instance that sees its bumps elsewhere needs its
 drop computed again with those positions.
 
-The block's own drop, from the whole sign-off run of the routed frozen netlist
-finished without the ECO (``make signoff ECO=0`` at commit 1736312, run record
-*First full pass of the frozen RTL*), at 115.9 mW on the workload at TT:
+The block's own drop, from the whole sign-off run of that layout (``make
+signoff ECO=0 ROUTE_THREADS=14 SIGNOFF_FLAGS=--record`` at commit 69d52ce, run
+record *Whole sign-off of the changed flow, the ECO for hold, and release
+1.0*), at 115.9 mW on the workload at TT:
 
 .. list-table::
    :header-rows: 1
@@ -250,21 +249,21 @@ finished without the ECO (``make signoff ECO=0`` at commit 1736312, run record
      - VSS
      - Limit
    * - Points over each pad
-     - 1.94%
-     - 2.91% (20.4 mV)
+     - 0.89% (6.21 mV)
+     - 1.35% (9.46 mV)
      - 2.5%
    * - One point a bump
-     - 4.16%
-     - 4.33%
+     - 1.47% (10.3 mV)
+     - 2.09% (14.6 mV)
      - 2.5%
 
 These are estimates, because the SRAM power comes from the typical-only
-Liberty. The worst VSS point is in the south-west corner at (31.9, 17.3) um,
-33 um below the nearest VSS bump. The present grid, laid over the same layout
-in place of the earlier one, gives 0.89% on VDD and 1.35% on VSS with points
-over each pad, and 1.48% and 2.09% with one point a bump (run record *Fixes for the open classes of the first full
-pass*); the routed layout of the present flow has not been judged yet, so the
-VSS figure is still open.
+Liberty. With points over each pad the worst VDD point is at (97.7, 115.8) um
+and the worst VSS point at (20.5, 86.4) um; with one point a bump the worst
+VSS point moves to (33.6, 7.0) um, in the south-west of the macro row. The
+layout of run record *First full pass of the frozen RTL*, with the earlier
+grid (M8 straps of each net every 21.6 um, M9 straps of 1.6 um), had VSS at
+2.91% with points over each pad.
 *Bluethroat-IFE plan*, section Metal, power and clock trees, gives the whole
 2.5% of each rail to this level. The chip's own drop, from the
 supply to the bumps, adds to the block's, so it needs a budget of its own on

@@ -175,3 +175,27 @@ from the commit named in the record.
      - none
      - 0 from the router
      - 214.8 min, 47.8 GB with swap; 502 pins over 70 ps at SS; 11 clock pins over 45 ps at TT; skew 110.0 ps
+   * - ``011-eco-and-release``: whole sign-off
+     - whole ``make signoff ECO=0`` on the run-010 database, recorded
+     - +7.7 (SS, sign-off)
+     - 0
+     - -10.0 at FF, -12.6 at SS
+     - none
+     - 0 from the router
+     - 82 min; static drop passes (VDD 0.89%, VSS 1.35%); slack, clocks, electrical open
+   * - ``011-eco-and-release``: ECO repair
+     - hold at FF, then at SS, on the extracted wires
+     - +7.7 (SS, extracted, flow's view)
+     - 0
+     - +2.0 at FF, +2.2 at SS (before its route)
+     - none
+     - route stopped at a tenth of its first pass, machine replaced
+     - 459 buffers in 6.6 min; route paused for memory, then lost
+   * - ``011-eco-and-release``: release run
+     - ``signoff run --release`` on the run-010 database
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - stopped after 41 min when the machine was replaced; no verdict
