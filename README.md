@@ -11,22 +11,21 @@ compares those with golden values, so that a fault in the live datapath raises
 flat in ASAP7 at 1.06 GHz (943 ps) with automotive derates.
 
 **Status: not signed off.** The RTL is frozen at commit e384ed4. The last
-whole sign-off run (run record 008) was made on the frozen netlist built from
-an empty build folder to GDS, and every check of `signoff` passed there except
-the four that stay open in `signoff/pending`. The flow changed for the open
-classes since (run records 009 and 010) was routed clean from its clock-tree
-database (run record 010, commit 5996696, finished without the ECO at commit
-8f83631) and judged with `signoff run --only
-slack,clocks,electrical,parasitics,power,ir` and the own checks; no whole
-sign-off run and no closing run from an empty build folder has been made on
-it. There, setup passes at every corner (+7.7 ps at SS in the flow's own
-extracted view), but hold misses by 12.6 ps at SS and 10.0 ps at FF on scan
-paths, 502 pins are over the 70 ps transition limit at SS, skew is 110.0 ps
-against 80, 11 clock pins exceed 45 ps at TT and 276.9 um of clock trunk lie off M5 to M7; the post-route ECO
-meant for hold and transitions has not yet been run on it. The detailed route
-takes 3 h 15 min to 3 h 35 min at 44.5 to 47.8 GB, so a closing run from an
-empty build folder would take about eight hours against a target of five,
-which is open too.
+whole sign-off run (run record 011, `make signoff ECO=0 SIGNOFF_FLAGS=--record`
+at commit 69d52ce) was made on the routed database of run record 010 (route at
+commit 5996696, finished without the ECO); its figures are in
+`runs/signoff.csv`. There, 24 checks of `signoff` pass, the static drop among
+them, and three stay open in `signoff/pending`: hold misses by 12.6 ps at SS
+and 10.0 ps at FF on scan paths, 502 pins are over the 70 ps transition limit
+at SS, and 11 clock pins exceed 45 ps at TT; setup passes at every corner.
+Two own checks fail too: skew is 110.0 ps against 80, and 276.9 um of clock
+trunk lie off M5 to M7. The post-route ECO now repairs hold at both corners
+(+2.0 ps at FF and +2.2 ps at SS before its route), but its detailed route has
+not been seen to finish. No release run has completed: the one started on that
+database was cut off when the machine was replaced (run record 011), so
+release 1.0 is not made. The detailed route takes 3 h 15 min to 3 h 35 min at
+44.5 to 47.8 GB, so a closing run from an empty build folder takes about eight
+hours against a target of five, which is open too.
 
 ![Routed layout of the frozen RTL: twelve macros in one south row, logic above them, pins on the west, east and north edges](runs/routed.png)
 
@@ -37,28 +36,28 @@ record 010). Supply straps are not drawn.
 ## Targets and measured results
 
 Figures come from the commit and run named in each row. The whole run of run
-record 008 is `signoff run signoff/ife.toml --record` on the routed frozen
-netlist, finished without the ECO, from `make signoff ECO=0` at commit
-1736312; its figures are in `runs/signoff.csv`.
+record 011 is `signoff run signoff/ife.toml --record` on the routed frozen
+netlist of run record 010, finished without the ECO, from `make signoff ECO=0`
+at commit 69d52ce; its figures are in `runs/signoff.csv`.
 
 | Target (specification) | Measured | Where from |
 |---|---|---|
-| Frame period of a 2048x1536 frame, at most 790,000 cycles | 789,504 | bench run `test=workload`, whole run of run 008 (`make signoff ECO=0` at 1736312) |
-| Self-test slot, at most 4,400 cycles after the last input pixel | 4,197 (worst over all runs) | bench, whole run of run 008 (`make signoff ECO=0` at 1736312) |
-| Alarm within 27 cycles of the last test pixel at tap 4 | 20, the worst over sixteen sclk phases of the `alarm` run (a hand sweep of 500 phases gives 20 too) | `signoff run --only bench` on the bench of commit fd1fedf |
-| Main clock 943 ps at SS with OCV, aging and 28 ps uncertainty | routed and extracted: setup passes at every corner in both modes (`signoff` slack); +7.7 ps at SS in the flow's own extracted view, scan_en left out. Run 008: +13.1 ps at SS. The shift mode, with the resets held by case analysis, passes setup and recovery | run 010 (route at 5996696, finished without the ECO at 8f83631), `signoff run --only slack,clocks,electrical,parasitics,power,ir`; run 008 (`make signoff ECO=0` at 1736312) |
-| Hold at FF, 8 ps uncertainty | routed: -10.0 ps at FF (207 of 34,621 endpoints) and -12.6 ps at SS (70), worst on a scan path into noise_filter.window.stage3[31]/SI; open: global route repairs hold at FF only, and the post-route ECO has not been run on this database. Run 008: -5.7 ps at FF, 71 endpoints on SRAM inputs | run 010 (route at 5996696, finished without the ECO at 8f83631) |
-| Max transition 70 ps data, 45 ps clock | routed: 502 pins over 70 ps at SS, 159 at TT, 182 at FF, worst clkload17/A 237.4 ps (run 008: 446 at SS, worst 144.2 ps); 11 of 16,512 clock pins over 45 ps at TT, worst 91.4 ps at context_banks.banks[9].patterns[6], SS and FF pass (run 008: 19, 88.3 ps); open | run 010 (route at 5996696, finished without the ECO at 8f83631); run 008 |
+| Frame period of a 2048x1536 frame, at most 790,000 cycles | 789,504 | bench run `test=workload`, whole run of run 011 (`make signoff ECO=0` at 69d52ce) |
+| Self-test slot, at most 4,400 cycles after the last input pixel | 4,197 (worst over all runs) | bench, whole run of run 011 (`make signoff ECO=0` at 69d52ce) |
+| Alarm within 27 cycles of the last test pixel at tap 4 | 20, the worst over sixteen sclk phases of the `alarm` run (a hand sweep of 500 phases gives 20 too) | whole run of run 011 (`make signoff ECO=0` at 69d52ce) |
+| Main clock 943 ps at SS with OCV, aging and 28 ps uncertainty | routed and extracted: setup passes at every corner in both modes (`signoff` slack, +7.7 ps at SS). Run 008: +13.1 ps at SS. The shift mode, with the resets held by case analysis, passes setup and recovery | whole run of run 011 (`make signoff ECO=0` at 69d52ce, on the route of run 010 at 5996696); run 008 |
+| Hold at FF, 8 ps uncertainty | routed: -10.0 ps at FF (207 of 34,621 endpoints) and -12.6 ps at SS (70), worst on a scan path into noise_filter.window.stage3[31]/SI; open. The ECO's repair on the extracted wires reached +2.0 ps at FF and +2.2 ps at SS with 459 buffers, but its route was cut off. Run 008: -5.7 ps at FF, 71 endpoints on SRAM inputs | whole run of run 011 (`make signoff ECO=0` at 69d52ce); ECO repair in run 011 |
+| Max transition 70 ps data, 45 ps clock | routed: 502 pins over 70 ps at SS, 159 at TT, 182 at FF, worst clkload17/A 237.4 ps, a clock-tree dummy load 58.9 um from its driver (run 008: 446 at SS, worst 144.2 ps); 11 of 16,512 clock pins over 45 ps at TT, worst 91.4 ps at context_banks.banks[9].patterns[6], on a leaf net whose registers spread over 36.5 um; SS and FF pass (run 008: 19, 88.3 ps); open | whole run of run 011 (`make signoff ECO=0` at 69d52ce); run 008 |
 | Clock skew within 80 ps | routed, with the SPEF: 110.0 ps at SS (widest of late and early spreads, SRAMs included; `make check-skew`), open (run 008: 112.3 ps). Three attempts at the clock-tree stage (drivers for the macro band, clock gates retapped up the tree, tap buffers for them) reached 88.7 to 95.3 ps there against 95.3 without, each with clock transitions over the limit, and were not kept | run 010 (route at 5996696, finished without the ECO at 8f83631); attempts in run 009 |
 | SLVT at most 25% of instances | 5.6% of the routed database, 6,923 of 123,255 cells (`make check-slvt_share`) | run 010 (route at 5996696, finished without the ECO at 8f83631) |
 | Scan shift through every chain; no unknown control output after reset | 9 of 9 chains shift, 16,504 flops; 0 of 485 samples unknown in Icarus | `make check-scan_shift`, `check-xprop` on the routed database, run 010 (route at 5996696, finished without the ECO at 8f83631) |
 | 1.5:1 outline at 52% utilization | die 303.37 x 202.23 um (61,351 um2), core 299.05 x 197.91 um, 52.0% as planned (56.6% final) | floorplan of e384ed4, `doc/plan.rst`; `make check-utilization`, run 010 (route at 5996696, finished without the ECO at 8f83631) |
 | One third of the M7 tracks reserved | routed: no M7 wire, via landing or pin on a reserved track (`make check-reserved_m7`: 0 shapes, 124,331 routed nets and 54,270 supply shapes checked); the LEF abstract leaves all 1,580 reserved tracks open (`make check-lef_m7`) | run 010 (route at 5996696, finished without the ECO at 8f83631) |
 | Clock routing above the leaf buffers on M5 to M7 | routed: 276.9 um of trunk wire off M5 to M7 on 129 of 820 trunk nets besides pin access (`make check-clock_layers` fails); open (run 008: 453.2 um on 98 nets) | run 010 (route at 5996696, finished without the ECO at 8f83631) |
-| Static drop within 2.5% per rail | VDD 1.94%, VSS 2.91% (20.4 mV) with points over each pad, at 115.9 mW; 4.16% and 4.33% with one point a bump; open. The new grid laid over the same layout: VDD 0.89%, VSS 1.35% with points over each pad; 1.48% and 2.09% with one point a bump | run 008 (`make signoff ECO=0` at 1736312); new grid: `signoff run --only ir` on the run-008 layout re-gridded with the power grid of a157985, run 009 |
+| Static drop within 2.5% per rail | VDD 0.89% (6.21 mV), VSS 1.35% (9.46 mV) with points over each pad, at 115.9 mW; 1.47% and 2.09% with one point a bump; passes (run 008, old grid: VSS 2.91%) | whole run of run 011 (`make signoff ECO=0` at 69d52ce) |
 | Planned size about 50,000 cells, BANDS 2 to 8 | 100,792 cells at BANDS=2 on this machine's Yosys 0.69 (101,134 at the freeze; first synthesis 106,207 at 2, 112,694 at 4, 125,180 at 8) | synthesis of e384ed4, runs 001 and 008 |
-| Bench coverage 90% of lines and branches | 98.9% lines, 98.1% branches | whole run of run 008 (`make signoff ECO=0` at 1736312) |
-| Mutants 85% of 30, 70% of 20 in control logic | 28 of 30, 20 of 20 | whole run of run 008 (`make signoff ECO=0` at 1736312) |
+| Bench coverage 90% of lines and branches | 98.9% lines, 98.1% branches | whole run of run 011 (`make signoff ECO=0` at 69d52ce) |
+| Mutants 85% of 30, 70% of 20 in control logic | 28 of 30, 20 of 20 | whole run of run 011 (`make signoff ECO=0` at 69d52ce) |
 
 The design is flat, so no flat timing across a hierarchy applies. Open items
 are listed in `signoff/pending`.
@@ -79,8 +78,8 @@ are listed in `signoff/pending`.
 
 None of the built views is committed. The integration tables and the report
 excerpts (`runs/010-reports.rst`) come from the finished database of run
-record 010; the drop figures in the integration notes from that of run record
-008, with the present grid judged on the run-008 layout (run record 009).
+record 010, and the drop figures in the integration notes from the whole run
+on it (run record 011).
 
 ## RTL freeze
 
@@ -127,7 +126,7 @@ while a global route ran beside it (run record 010), against a 20-minute aim.
 
 The flow's stages are `make synth`, `floorplan`, `pdn`, `scan`, `place`, `cts`,
 `groute` (global route and repair on its parasitics), `route` (detailed route),
-`eco` (transition and hold repair on the extracted routed database, then
+`eco` (hold repair at FF and SS on the extracted routed database, then
 incremental routing, retried with the nets of pins that lacked an access point
 routed afresh; only with `ECO=1`), `finish` (fill, final netlist, DEF, SPEF),
 `gds` (KLayout) and `views` (LEF, Liberty at SS, TT and FF, one session a
