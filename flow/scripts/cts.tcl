@@ -160,6 +160,93 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Wide leaf nets
+# A leaf buffer whose registers spread beyond the 30 um diameter asked of the tree builder is
+# split along the longer side, each half with a buffer of the same size at its middle. The tree
+# builder leaves small gated nets as one cluster whatever their spread, and the move above then
+# puts their buffer at the gate: on the routed database of run record 010 a BUFx12 there drove 12
+# registers spread over 36.5 um, and their clock pins reached 91 ps at TT after routing.
+proc leaf_sinks {inst} {
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    return {}
+  }
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+    return {}
+  }
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {![is_register [$iterm getInst]]} {
+      return {}
+    }
+    lappend sinks $iterm
+  }
+  return $sinks
+}
+
+proc middle {iterms} {
+  set xs [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 0}]
+  set ys [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 1}]
+  list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+}
+
+set split 0
+foreach pass {1 2} {
+  foreach inst [$block getInsts] {
+    set sinks [leaf_sinks $inst]
+    if {[llength $sinks] < 2} continue
+    set xs [lmap iterm $sinks {lindex [[$iterm getInst] getLocation] 0}]
+    set ys [lmap iterm $sinks {lindex [[$iterm getInst] getLocation] 1}]
+    set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {max($dx, $dy) <= 30000} continue
+    set axis [expr {$dx >= $dy ? 0 : 1}]
+    set sorted [lsort -integer -index 1 [lmap iterm $sinks {
+      list $iterm [lindex [[$iterm getInst] getLocation] $axis]
+    }]]
+    set half [expr {[llength $sorted] / 2}]
+    set near [lmap pair [lrange $sorted 0 [expr {$half - 1}]] {lindex $pair 0}]
+    set far [lmap pair [lrange $sorted $half end] {lindex $pair 0}]
+    set name leaf_split_$split
+    set buffer [odb::dbInst_create $block [$inst getMaster] $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$inst findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $buffer setLocation {*}[middle $far]
+    $buffer setPlacementStatus PLACED
+    $inst setLocation {*}[middle $near]
+    incr split
+  }
+}
+puts "Wide leaf nets: $split buffers added to split them"
+
+# Dummy loads at their drivers
+# The tree builder adds loads with a free output to some tree nets for balance. The moves above
+# leave them where the driver stood before: on the routed database of run record 010 ten of 316
+# stood 20 to 59 um from their driver, and the farthest had the worst transition of the block.
+# Each is put beside its driver, whose load it is meant to be.
+set dummies 0
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] || ![string match {[BIC][UNK]*} [[$inst getMaster] getName]]} continue
+  set output [lindex [lmap iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set iterm
+  }] 0]
+  set input [$inst findITerm A]
+  if {$output eq "" || [$output getNet] ne "NULL" || $input eq "NULL" || [$input getNet] eq "NULL"} continue
+  set driver [[$input getNet] getFirstOutput]
+  if {$driver eq "NULL"} continue
+  $inst setLocation {*}[[$driver getInst] getLocation]
+  incr dummies
+}
+puts "Dummy loads: $dummies moved beside their drivers"
+
 # Long tree nets
 # Upper tree nets of about 100 um reached 85 ps of transition at SS even from a BUFx24, so tree
 # wires longer than 60 um get repeaters. Only then is SLVT allowed again.

@@ -67,15 +67,6 @@ set hold_margin 2
 apply_derates FF
 repair_timing -hold -hold_margin $hold_margin -verbose
 apply_derates envelope
-proc hold_endpoints {scene margin} {
-  set pins [dict create]
-  foreach path [find_timing_paths -path_delay min -scenes $scene -slack_max $margin \
-                  -group_path_count 1000000 -endpoint_path_count 1] {
-    set pin [$path pin]
-    dict set pins [get_full_name $pin] $pin
-  }
-  return $pins
-}
 set at_ss [hold_endpoints SS $hold_margin]
 set left_out {}
 dict for {name pin} [hold_endpoints FF $hold_margin] {

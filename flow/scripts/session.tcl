@@ -63,3 +63,14 @@ proc apply_derates {name} {
     }
   }
 }
+
+# Hold endpoints under a margin at one scene, by full pin name
+proc hold_endpoints {scene margin} {
+  set pins [dict create]
+  foreach path [find_timing_paths -path_delay min -scenes $scene -slack_max $margin \
+                  -group_path_count 1000000 -endpoint_path_count 1] {
+    set pin [$path pin]
+    dict set pins [get_full_name $pin] $pin
+  }
+  return $pins
+}
