@@ -45,12 +45,13 @@ puts "Global route: no overflow, [minutes $start] min"
 proc report_timing_summary {label} {
   set_false_path -setup -from [get_ports scan_en]
   set setup [list [worst_slack -max -scene SS] [total_negative_slack -max -scene SS]]
+  set hold_ss [list [worst_slack -min -scene SS] [total_negative_slack -min -scene SS]]
   apply_derates FF
   set hold [list [worst_slack -min -scene FF] [total_negative_slack -min -scene FF]]
   apply_derates envelope
   unset_path_exceptions -setup -from [get_ports scan_en]
-  puts [format "Timing %s: setup WNS %.1f ps, TNS %.1f ps at SS, hold WNS %.1f ps, TNS %.1f ps at FF" \
-    $label {*}$setup {*}$hold]
+  puts [format "Timing %s: setup WNS %.1f ps, TNS %.1f ps at SS, hold WNS %.1f ps, TNS %.1f ps at SS,\
+    WNS %.1f ps, TNS %.1f ps at FF" $label {*}$setup {*}$hold_ss {*}$hold]
 }
 
 estimate_parasitics -global_routing
@@ -65,22 +66,43 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 set_false_path -setup -from [get_ports scan_en]
-repair_design
+# Transitions are repaired to 80% of their limits: on the routed database of run record 010, 502
+# pins at SS were over 70 ps after detailed routing, and slew repair on the extracted wires cost
+# 38 to 63 ps of setup (run record 011), so the margin has to be taken here, before setup repair.
+repair_design -slew_margin 20
 repair_timing -setup
 
-# Hold with FF's own derates, as sign-off times it, and more margin on SRAM inputs
+# Hold with each corner's own derates, as sign-off times it, with a margin for routing
 # The envelope's late clock derate is SS's, which found 1,915 failing endpoints here where FF's
-# set finds far fewer. Hold on the SRAM inputs lost 5 to 6 ps from here to the extracted wires
-# after detailed routing, so their capture pins get 10 ps more hold uncertainty while repairing.
-set sram_clock_pins [get_pins -of_objects [get_cells -filter "ref_name=~fakeram*" *] -filter "name==clk"]
+# set finds far fewer, so hold is repaired first at FF under FF's derates. Repaired to -0.2 ps
+# here, hold at FF read -10.0 ps after detailed routing on the database of run record 010, and
+# hold at SS, not repaired here then, -12.6 ps, worst on scan paths; SRAM inputs lost 5 to 6 ps.
+# Every endpoint therefore gets a 10 ps margin. A second pass under the envelope, whose set equals
+# SS's, takes the endpoints still under the margin at SS; the others that the envelope flags at FF
+# pass at FF's own derates and are set aside for that pass by a false hold path, as in the ECO.
+set hold_margin 10
 apply_derates FF
-set before_margin [worst_slack -min -scene FF]
-set_clock_uncertainty -hold 18 $sram_clock_pins
-puts [format "Hold at FF before repair: WNS %.1f ps, %.1f ps with the SRAM margin" $before_margin \
-  [worst_slack -min -scene FF]]
-repair_timing -hold
+puts [format "Hold at FF before repair: WNS %.1f ps" [worst_slack -min -scene FF]]
+repair_timing -hold -hold_margin $hold_margin
 apply_derates envelope
-unset_clock_uncertainty -hold $sram_clock_pins
+set at_ss [hold_endpoints SS $hold_margin]
+set left_out {}
+dict for {name pin} [hold_endpoints FF $hold_margin] {
+  if {![dict exists $at_ss $name]} {
+    lappend left_out $pin
+  }
+}
+puts "Hold at SS after the pass at FF: [dict size $at_ss] endpoints under $hold_margin ps,\
+[llength $left_out] more that the envelope flags at FF left out"
+if {[dict size $at_ss]} {
+  if {[llength $left_out]} {
+    set_false_path -hold -to $left_out
+  }
+  repair_timing -hold -hold_margin $hold_margin
+  if {[llength $left_out]} {
+    unset_path_exceptions -hold -to $left_out
+  }
+}
 
 # Setup again, under the envelope
 # The derates apply to every corner at once, so hold repair judged setup at SS with FF's late
