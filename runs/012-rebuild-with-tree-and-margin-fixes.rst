@@ -70,7 +70,7 @@ stage was not run again for them.
 Global route
 ------------
 
-``make groute``, 2 h 11 min, of which the repair took 125 minutes:
+``make groute``, 2 h 13 min, of which the repair took 125 minutes:
 
 ::
 
@@ -124,8 +124,9 @@ In run 010 setup gained 10.2 ps from global route to the extracted wires.
 
 The cost is time. The repair took 125 minutes against 37, two thirds of it in
 hold repair (3,550 endpoints at FF under the margin, against 1,122 failing
-without it), and the transition repair 28 minutes. With it the flow from an
-empty build folder to the global-route database took about 3 h 40 min, which
+without it), and the transition repair about 45 minutes (both timed from the
+log's progress, read every few minutes). With it the flow from an empty build
+folder to the global-route database took 3 h 17 min (11:42 to 14:59), which
 leaves no room for the detailed route inside the five-hour target.
 
 Detailed route
