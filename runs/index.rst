@@ -199,3 +199,19 @@ from the commit named in the record.
      - n/a
      - n/a
      - stopped after 41 min when the machine was replaced; no verdict
+   * - ``012-rebuild-with-tree-and-margin-fixes``: clock tree
+     - clock tree and repair, from an empty build folder
+     - +2.1 (SS, placement parasitics)
+     - 0
+     - -11.5 at FF
+     - n/a
+     - not routed
+     - 8 wide leaf nets split, 316 dummy loads at their drivers; spread 94.2 ps at SS; 29 min
+   * - ``012-rebuild-with-tree-and-margin-fixes``: global route
+     - global route and repair with a 20% slew margin and a 10 ps hold margin at FF and SS
+     - -7.8 (SS, global-route parasitics)
+     - -150.3
+     - +7.2 at SS, -5.2 at FF
+     - none
+     - not routed
+     - 3,897 transition and 3,846 hold buffers; repair 125.0 min against 37.1

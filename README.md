@@ -27,6 +27,16 @@ release 1.0 is not made. The detailed route takes 3 h 15 min to 3 h 35 min at
 44.5 to 47.8 GB, so a closing run from an empty build folder takes about eight
 hours against a target of five, which is open too.
 
+The flow was then rebuilt from an empty build folder on a new machine with the
+fixes that run record 011 found (run record 012): leaf nets split where their
+registers spread beyond 30 um, dummy loads of the clock tree beside their
+drivers, transitions repaired to 80% of their limits and hold repaired with a
+10 ps margin at FF and SS at global route. At global route it gives setup
+-7.8 ps, hold +7.2 ps at SS and -5.2 ps at FF (one endpoint), but the repair
+took 125 minutes against 37, so the flow from an empty build folder to global
+route took 3 h 17 min. No detailed route of that flow has finished; the
+figures in the table below are those of run records 010 and 011.
+
 ![Routed layout of the frozen RTL: twelve macros in one south row, logic above them, pins on the west, east and north edges](runs/routed.png)
 
 Signal and clock wires of the finished database (`make picture`) of the frozen
