@@ -132,4 +132,28 @@ leaves no room for the detailed route inside the five-hour target.
 Detailed route
 --------------
 
-ROUTE_RESULT
+``make route`` at 8 threads (``ROUTE_THREADS`` left at its default), started
+at 15:09. Pin access took about 23 minutes, and the first iteration 62.4
+minutes:
+
+::
+
+    [INFO DRT-0199]   Number of violations = 27652.
+    [INFO DRT-0267] cpu time = 07:59:35, elapsed time = 01:02:25, memory = 40653.50 (MB), peak = 42184.71 (MB)
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0    145      0     74      0     73      0     16      0
+    EOL                  0   1213      0    177      0     83      0      5      0     19      0      6
+    Metal Spacing      275    592      0   1434      0    203      0     77      0    102      0     18
+    Recheck             19   5982      0   3859      0    976      0    139      0     49      0      5
+    Short                0   1890     57    419     17    204      5     78     18    141      8      9
+    eolKeepOut           0   8001      0    686      0    475      0     25      0     60      0     18
+
+Against run 008 at the same thread count (27,439 violations, 55 minutes,
+38.8 GB at the end of the first iteration), the 7,700 buffers of the margins
+added little to the first pass's violations, 7 minutes and about 3 GB. The
+make-up is the same: M2 end-of-line keep-outs and rechecks are half of them.
+The router held 42.2 GB at its peak in the first iteration, above the 40 GB
+target, with the swap file of 16 GB made by hand on this machine (outside the
+repository) unused so far.
+
+ROUTE_END
