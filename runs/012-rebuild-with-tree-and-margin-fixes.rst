@@ -156,4 +156,21 @@ The router held 42.2 GB at its peak in the first iteration, above the 40 GB
 target, with the swap file of 16 GB made by hand on this machine (outside the
 repository) unused so far.
 
-ROUTE_END
+At 16:40 the router was in its second iteration at 42.2 GB. Its end, the
+routed figures and the sign-off of this database are not in this record; the
+targets table in the README keeps the figures of runs 010 and 011.
+
+Not done
+--------
+
+- No routed or signed-off figure of this flow: the detailed route had not
+  ended when this record was written.
+- The nets that cross the macro row were not traced. In a session of its own,
+  a fresh global route of this database (not the stage's incremental one,
+  whose guides the detailed router follows) gave transitions up to 1.8 ns and
+  setup at -762 ps; the worst nets run 40 to 50 um along y = 54 um between the
+  macro channels (``_026719_`` from an AND2x6 to a BUFx10 43 um away). With
+  placement estimates the same database reads setup -18.2 ps and 254 pins
+  over their limit.
+- The repair's time at global route (125 minutes) puts the five-hour target
+  for ``make signoff`` from an empty build folder further out of reach.
