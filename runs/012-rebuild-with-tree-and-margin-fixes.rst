@@ -160,6 +160,14 @@ At 16:40 the router was in its second iteration at 42.2 GB. Its end, the
 routed figures and the sign-off of this database are not in this record; the
 targets table in the README keeps the figures of runs 010 and 011.
 
+CI
+--
+
+``.ci/run`` on a clean clone of commit 2fb48ac with an empty HOME passed in
+27.5 minutes (``real 27m34s``), with the global-route stage running beside it
+on one core; every part of ``signoff --only lock,design,bench,mutants,coverage``
+and of the early run passed. The aim is 20 minutes.
+
 Not done
 --------
 

@@ -131,8 +131,9 @@ It checks the automotive set-up against the installed kit, then runs
 synthesis and the flow through placement (stopping on an unconstrained
 endpoint, an unmatched constraint, an illegal macro or an unconnected supply),
 `signoff run --early` on the placed database, and the floorplan and scan check.
-On a clean clone with an empty HOME it passed in 21 minutes on this machine
-while a global route ran beside it (run record 010), against a 20-minute aim.
+On a clean clone of commit 2fb48ac with an empty HOME it passed in 27.5 minutes
+on this machine while the global-route stage ran beside it (run record 012;
+21 minutes in run record 010), against a 20-minute aim.
 
 The flow's stages are `make synth`, `floorplan`, `pdn`, `scan`, `place`, `cts`,
 `groute` (global route and repair on its parasitics), `route` (detailed route),
