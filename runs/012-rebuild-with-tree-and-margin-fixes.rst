@@ -165,8 +165,10 @@ CI
 
 ``.ci/run`` on a clean clone of commit 2fb48ac with an empty HOME passed in
 27.5 minutes (``real 27m34s``), with the global-route stage running beside it
-on one core; every part of ``signoff --only lock,design,bench,mutants,coverage``
-and of the early run passed. The aim is 20 minutes.
+on one core. Design, bench, mutants and coverage passed, and the early run's
+placement, exceptions, constrained and sdc; the lock check was not applicable
+in that clone, which had no locked limits beside it, so it was not compared
+there. The aim is 20 minutes.
 
 Not done
 --------
