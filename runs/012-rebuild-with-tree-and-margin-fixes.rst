@@ -156,9 +156,14 @@ The router held 42.2 GB at its peak in the first iteration, above the 40 GB
 target, with the swap file of 16 GB made by hand on this machine (outside the
 repository) unused so far.
 
-At 16:40 the router was in its second iteration at 42.2 GB. Its end, the
-routed figures and the sign-off of this database are not in this record; the
-targets table in the README keeps the figures of runs 010 and 011.
+At 17:25 the router was 70% through its second iteration, 56 minutes in, with
+14,556 violations counted so far and 45.1 GB held, swap still unused (run 008:
+that iteration took 68 minutes and ended at 2,818). The route was stopped with
+the working session before its end: at that pace the remaining iterations
+would have taken about two more hours. The global-route database stays the
+starting point of the next route. The routed figures and the sign-off of this
+flow are not in this record; the targets table in the README keeps the
+figures of runs 010 and 011.
 
 CI
 --
@@ -173,8 +178,8 @@ there. The aim is 20 minutes.
 Not done
 --------
 
-- No routed or signed-off figure of this flow: the detailed route had not
-  ended when this record was written.
+- No routed or signed-off figure of this flow: the detailed route was stopped
+  in its second iteration.
 - The nets that cross the macro row were not traced. In a session of its own,
   a fresh global route of this database (not the stage's incremental one,
   whose guides the detailed router follows) gave transitions up to 1.8 ns and

@@ -215,3 +215,11 @@ from the commit named in the record.
      - none
      - not routed
      - 3,897 transition and 3,846 hold buffers; repair 125.0 min against 37.1
+   * - ``012-rebuild-with-tree-and-margin-fixes``: detailed route
+     - detailed route at 8 threads, stopped in its second iteration
+     - n/a
+     - n/a
+     - n/a
+     - none
+     - 27,652 after the first iteration
+     - first iteration 62.4 min, 42.2 GB peak; 45.1 GB at 70% of the second
