@@ -223,3 +223,11 @@ from the commit named in the record.
      - none
      - 27,652 after the first iteration
      - first iteration 62.4 min, 42.2 GB peak; 45.1 GB at 70% of the second
+   * - ``013-rebuild-routed``: detailed route
+     - detailed route of run 012's global-route database at 8 threads
+     - n/a
+     - n/a
+     - n/a
+     - none
+     - 0 after 7 iterations (27,652 after the first)
+     - 266.5 min, 45.1 GB peak; trunk wire off M5 to M7 traced to runs laid on M4 under M6 guides
