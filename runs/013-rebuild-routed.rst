@@ -71,6 +71,100 @@ session of its own (not committed): the guides of every net but the 815
 trunk nets taken away, M2 to M4 closed by 78,762 obstructions except within
 1 um of the trunk nets' 2,805 pins, and the detailed router run on that. With
 only the trunk nets to route, the router held 17.6 GB a fifth into its first
-iteration at 4 threads, against about 24 GB at that point in the full route
+iteration at 4 threads, against 23.8 GB at that point in run 008's full route
 at 8: the router's memory follows its work units over the die, not the nets
 it routes (see run record 010 on the batches of units).
+
+Whole sign-off run
+------------------
+
+``make signoff ECO=0 SIGNOFF_FLAGS=--record`` on this route (commit d3babbb
+for the run; the layout is that of d00804d), 72 minutes after the layout was
+built, beside the point-source drop and the own checks:
+
+::
+
+    OPEN  electrical   7 of 13 items passed, 2332 s
+            fail slew/func/SS: 378 pins over; worst _161266_/B 0.1976 ns (at most 0.07), _161264_/B 0.1976 ns (at most 0.07)
+            fail slew/func/TT: 194 pins over; worst _161266_/B 0.1578 ns (at most 0.07), _161264_/B 0.1577 ns (at most 0.07)
+            fail slew/func/FF: 184 pins over; worst _161266_/B 0.1443 ns (at most 0.07), _161264_/B 0.1442 ns (at most 0.07)
+    OPEN  slack        35 of 39 items passed, 2337 s
+            fail hold/func/SS: -0.019156 ns (at least 0), scan_in[7] to context_banks.banks[5].black_a[0]$_DFF_P_/SI; 1 of 34621 endpoints miss, by 0.01916 ns in all
+            fail hold/func/FF: -0.007731 ns (at least 0), scan_in[7] to context_banks.banks[5].black_a[0]$_DFF_P_/SI; 6 of 34621 endpoints miss, by 0.00906 ns in all
+    OPEN  clocks       14 of 16 items passed, 3028 s
+            fail slew/func/TT: 86.832 ps (at most 45), context_banks.banks[7].gain_b[12]$_DFF_P_/CLK; 12 of 16512 pins over
+    PASS  ir           2 of 2 items passed, 3402 s
+    SIGNOFF OPEN ife (not signed off): 25 passed; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+(The shift mode's lines repeat the func figures and are left out; the
+bracketed notes of the pending rows are cut.) Setup: +9.9 ps at SS, +182.8 ps
+at TT, +250.7 ps at FF in func; shift +598.4 ps at SS. The run wrote
+``runs/signoff.csv``: hold -19.2 ps, 116.4 mW, 693,007 um of wire, 17,613
+um2 of cells.
+
+Own checks on the same database (``make checks`` inside ``make signoff``)::
+
+    CHECK scan_shift PASS 9 of 9 chains shift correctly, 16504 flops
+    CHECK xprop PASS 0 of 485 samples with an unknown control output
+    CHECK slvt_share PASS 5.6% (7229 of 129425 cells) against 25%
+    CHECK skew FAIL 106.4 ps worst spread of register and SRAM clock arrivals against 80 ps
+    CHECK utilization PASS 52.0% as planned against 52% (within 2 points), 57.4% final
+    CHECK derates PASS 6 of 6 mode and corner pairs hold the timing table's derates and limits
+    CHECK clock_layers FAIL 261.7 um of trunk wire off M5 to M7 (131 of 815 trunk nets), 1129 leaf nets
+    CHECK reserved_m7 PASS 0 shapes in reserved M7 tracks; 130501 routed nets, 54270 special and 0 pin shapes checked
+    CHECK lef_m7 PASS 0 M7 shapes in reserved tracks; 1580 obstruction and 0 pin shapes on M7 checked against 1580 tracks
+
+Static drop (the solver's worst figures): VDD 0.89% (6.22 mV) and VSS 1.35%
+(9.46 mV) with points over each pad, as in run 011; 1.48% and 2.09% with one
+point a bump.
+
+What changed against run 011 (run-010 database)
+-----------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 011
+     - This run
+   * - Hold at SS, FF
+     - -12.6 ps (70 endpoints), -10.0 ps (207)
+     - -19.2 ps (1), -7.7 ps (6)
+   * - Setup at SS
+     - +7.7 ps
+     - +9.9 ps
+   * - Data pins over 70 ps at SS, TT, FF
+     - 502, 159, 182 (worst 237.4 ps at a dummy load)
+     - 378, 194, 184 (worst 197.6 ps on net29694)
+   * - Clock pins over 45 ps at TT
+     - 11 (91.4 ps)
+     - 12 (86.8 ps)
+   * - Skew at SS (own check)
+     - 110.0 ps
+     - 106.4 ps
+   * - Trunk wire off M5 to M7 (own check)
+     - 276.9 um on 129 nets
+     - 261.7 um on 131 nets
+
+The margin at global route took away the hold misses on scan and SRAM inputs:
+what is left is one input port path, scan_in[7] into a scan input, whose
+external delay is referenced to the clock pin of a context-bank register
+(0.475 ns of tree latency at SS) and whose capture register is clocked
+earlier. The dummy loads no longer show in the transitions. The worst 33
+transition pins are on one net, net29694: a BUFx5 (place29704, at 111.2,
+143.4 um) drives 32 inputs, NOR2x2 B pins and two buffers, within 8.5 x 3.8
+um, and its output reads 174 ps at SS; the next pins are at 143 ps and then
+near 105 ps. Why the repair at global route left this net weak has not been
+traced. The clock pins over the limit at TT are on other leaf nets than in
+run 011 (worst context_banks.banks[7].gain_b[12]); they have not been traced
+either.
+
+Not done
+--------
+
+- The post-route ECO: hold (one port path and six FF endpoints) and the
+  worst transition nets would be its work; it was not run, since its route
+  and a second sign-off do not fit in the time left.
+- The trunk-only route trial (above) had not finished its first iteration
+  when this record was written, so its result is not known.
+- No release run on this database.

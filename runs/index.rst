@@ -231,3 +231,11 @@ from the commit named in the record.
      - none
      - 0 after 7 iterations (27,652 after the first)
      - 266.5 min, 45.1 GB peak; trunk wire off M5 to M7 traced to runs laid on M4 under M6 guides
+   * - ``013-rebuild-routed``: whole sign-off
+     - ``make signoff ECO=0 SIGNOFF_FLAGS=--record`` on that route
+     - +9.9 (SS, extracted)
+     - 0
+     - -19.2 at SS (1 endpoint), -7.7 at FF (6)
+     - none
+     - signoff drc and lvs pass
+     - SIGNOFF OPEN: slack, clocks, electrical; 378 transition pins at SS, 12 clock pins at TT; skew 106.4 ps; trunk off M5 to M7 261.7 um

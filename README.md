@@ -11,63 +11,62 @@ compares those with golden values, so that a fault in the live datapath raises
 flat in ASAP7 at 1.06 GHz (943 ps) with automotive derates.
 
 **Status: not signed off.** The RTL is frozen at commit e384ed4. The last
-whole sign-off run (run record 011, `make signoff ECO=0 SIGNOFF_FLAGS=--record`
-at commit 69d52ce) was made on the routed database of run record 010 (route at
-commit 5996696, finished without the ECO); its figures are in
-`runs/signoff.csv`. There, 24 checks of `signoff` pass, the static drop among
-them, and three stay open in `signoff/pending`: hold misses by 12.6 ps at SS
-and 10.0 ps at FF on scan paths, 502 pins are over the 70 ps transition limit
-at SS, and 11 clock pins exceed 45 ps at TT; setup passes at every corner.
-Two own checks fail too: skew is 110.0 ps against 80, and 276.9 um of clock
-trunk lie off M5 to M7. The post-route ECO now repairs hold at both corners
-(+2.0 ps at FF and +2.2 ps at SS before its route), but its detailed route has
-not been seen to finish. No release run has completed: the one started on that
-database was cut off when the machine was replaced (run record 011), so
-release 1.0 is not made. The detailed route takes 3 h 15 min to 3 h 35 min at
-44.5 to 47.8 GB, so a closing run from an empty build folder takes about eight
-hours against a target of five, which is open too.
+whole sign-off run (run record 013, `make signoff ECO=0 SIGNOFF_FLAGS=--record`
+at commit d3babbb) was made on the detailed route of the flow of commit
+d00804d, rebuilt from an empty build folder with the fixes of run record 012
+(wide leaf nets split, dummy loads beside their drivers, transitions repaired
+to 80% of their limits and hold with a 10 ps margin at global route); its
+figures are in `runs/signoff.csv`. There, 25 checks of `signoff` pass, drc,
+lvs and the static drop among them, and three stay open in `signoff/pending`:
+hold misses by 19.2 ps at SS on one input port path (scan_in[7]) and by 7.7 ps
+at FF on six endpoints, 378 pins are over the 70 ps transition limit at SS
+(the worst 33 on one weak net), and 12 clock pins exceed 45 ps at TT; setup
+passes at every corner (+9.9 ps at SS). Two own checks fail too: skew is
+106.4 ps against 80, and 261.7 um of clock trunk lie off M5 to M7, which run
+record 013 traces to runs that the detailed router lays on M4 beneath their
+M6 guides. The post-route ECO (hold at FF then SS on the extracted wires) has
+not been seen to finish its detailed route, so it is not in the default `make
+signoff`. No release run has completed, so release 1.0 is not made.
 
-The flow was then rebuilt from an empty build folder on a new machine with the
-fixes that run record 011 found (run record 012): leaf nets split where their
-registers spread beyond 30 um, dummy loads of the clock tree beside their
-drivers, transitions repaired to 80% of their limits and hold repaired with a
-10 ps margin at FF and SS at global route. At global route it gives setup
--7.8 ps, hold +7.2 ps at SS and -5.2 ps at FF (one endpoint), but the repair
-took 125 minutes against 37, so the flow from an empty build folder to global
-route took 3 h 17 min. No detailed route of that flow has finished; the
-figures in the table below are those of run records 010 and 011.
+The detailed route takes 4 h 27 min at 8 threads and 45.1 GB (run record
+013), and the flow to global route 3 h 17 min (run record 012), so a closing
+run from an empty build folder takes close to nine hours against a target of
+five, and the router's memory is over the 40 GB target; both are open. CI
+(`.ci/run` on a clean clone of commit 4710f98) passed in 17.5 minutes
+(1,052 s), within its 20-minute aim.
 
 ![Routed layout of the frozen RTL: twelve macros in one south row, logic above them, pins on the west, east and north edges](runs/routed.png)
 
 Signal and clock wires of the finished database (`make picture`) of the frozen
-RTL, routed with the flow of commit 5996696 and finished without the ECO (run
-record 010). Supply straps are not drawn.
+RTL, routed with the flow of commit d00804d and finished without the ECO (run
+record 013). Supply straps are not drawn.
 
 ## Targets and measured results
 
 Figures come from the commit and run named in each row. The whole run of run
-record 011 is `signoff run signoff/ife.toml --record` on the routed frozen
-netlist of run record 010, finished without the ECO, from `make signoff ECO=0`
-at commit 69d52ce; its figures are in `runs/signoff.csv`.
+record 013 is `signoff run signoff/ife.toml --record` on the routed frozen
+netlist of run record 013 (flow of commit d00804d), finished without the ECO,
+from `make signoff ECO=0` at commit d3babbb; its figures are in
+`runs/signoff.csv`.
 
 | Target (specification) | Measured | Where from |
 |---|---|---|
-| Frame period of a 2048x1536 frame, at most 790,000 cycles | 789,504 | bench run `test=workload`, whole run of run 011 (`make signoff ECO=0` at 69d52ce) |
-| Self-test slot, at most 4,400 cycles after the last input pixel | 4,197 (worst over all runs) | bench, whole run of run 011 (`make signoff ECO=0` at 69d52ce) |
-| Alarm within 27 cycles of the last test pixel at tap 4 | 20, the worst over sixteen sclk phases of the `alarm` run (a hand sweep of 500 phases gives 20 too) | whole run of run 011 (`make signoff ECO=0` at 69d52ce) |
-| Main clock 943 ps at SS with OCV, aging and 28 ps uncertainty | routed and extracted: setup passes at every corner in both modes (`signoff` slack, +7.7 ps at SS). Run 008: +13.1 ps at SS. The shift mode, with the resets held by case analysis, passes setup and recovery | whole run of run 011 (`make signoff ECO=0` at 69d52ce, on the route of run 010 at 5996696); run 008 |
-| Hold at FF, 8 ps uncertainty | routed: -10.0 ps at FF (207 of 34,621 endpoints) and -12.6 ps at SS (70), worst on a scan path into noise_filter.window.stage3[31]/SI; open. The ECO's repair on the extracted wires reached +2.0 ps at FF and +2.2 ps at SS with 459 buffers, but its route was cut off. Run 008: -5.7 ps at FF, 71 endpoints on SRAM inputs | whole run of run 011 (`make signoff ECO=0` at 69d52ce); ECO repair in run 011 |
-| Max transition 70 ps data, 45 ps clock | routed: 502 pins over 70 ps at SS, 159 at TT, 182 at FF, worst clkload17/A 237.4 ps, a clock-tree dummy load 58.9 um from its driver (run 008: 446 at SS, worst 144.2 ps); 11 of 16,512 clock pins over 45 ps at TT, worst 91.4 ps at context_banks.banks[9].patterns[6], on a leaf net whose registers spread over 36.5 um; SS and FF pass (run 008: 19, 88.3 ps); open | whole run of run 011 (`make signoff ECO=0` at 69d52ce); run 008 |
-| Clock skew within 80 ps | routed, with the SPEF: 110.0 ps at SS (widest of late and early spreads, SRAMs included; `make check-skew`), open (run 008: 112.3 ps). Three attempts at the clock-tree stage (drivers for the macro band, clock gates retapped up the tree, tap buffers for them) reached 88.7 to 95.3 ps there against 95.3 without, each with clock transitions over the limit, and were not kept | run 010 (route at 5996696, finished without the ECO at 8f83631); attempts in run 009 |
-| SLVT at most 25% of instances | 5.6% of the routed database, 6,923 of 123,255 cells (`make check-slvt_share`) | run 010 (route at 5996696, finished without the ECO at 8f83631) |
-| Scan shift through every chain; no unknown control output after reset | 9 of 9 chains shift, 16,504 flops; 0 of 485 samples unknown in Icarus | `make check-scan_shift`, `check-xprop` on the routed database, run 010 (route at 5996696, finished without the ECO at 8f83631) |
-| 1.5:1 outline at 52% utilization | die 303.37 x 202.23 um (61,351 um2), core 299.05 x 197.91 um, 52.0% as planned (56.6% final) | floorplan of e384ed4, `doc/plan.rst`; `make check-utilization`, run 010 (route at 5996696, finished without the ECO at 8f83631) |
-| One third of the M7 tracks reserved | routed: no M7 wire, via landing or pin on a reserved track (`make check-reserved_m7`: 0 shapes, 124,331 routed nets and 54,270 supply shapes checked); the LEF abstract leaves all 1,580 reserved tracks open (`make check-lef_m7`) | run 010 (route at 5996696, finished without the ECO at 8f83631) |
-| Clock routing above the leaf buffers on M5 to M7 | routed: 276.9 um of trunk wire off M5 to M7 on 129 of 820 trunk nets besides pin access (`make check-clock_layers` fails); open (run 008: 453.2 um on 98 nets) | run 010 (route at 5996696, finished without the ECO at 8f83631) |
-| Static drop within 2.5% per rail | VDD 0.89% (6.21 mV), VSS 1.35% (9.46 mV) with points over each pad, at 115.9 mW; 1.47% and 2.09% with one point a bump; passes (run 008, old grid: VSS 2.91%) | whole run of run 011 (`make signoff ECO=0` at 69d52ce) |
+| Frame period of a 2048x1536 frame, at most 790,000 cycles | 789,504 | bench run `test=workload`, whole run of run 013 (`make signoff ECO=0` at d3babbb, on the route of the flow of d00804d) |
+| Self-test slot, at most 4,400 cycles after the last input pixel | 4,197 (worst over all runs) | bench, whole run of run 013 (`make signoff ECO=0` at d3babbb, on the route of the flow of d00804d) |
+| Alarm within 27 cycles of the last test pixel at tap 4 | 20, the worst over sixteen sclk phases of the `alarm` run (a hand sweep of 500 phases gives 20 too) | whole run of run 013 (`make signoff ECO=0` at d3babbb, on the route of the flow of d00804d) |
+| Main clock 943 ps at SS with OCV, aging and 28 ps uncertainty | routed and extracted: setup passes at every corner in both modes (`signoff` slack, +9.9 ps at SS). Run 011: +7.7 ps. The shift mode, with the resets held by case analysis, passes setup and recovery | whole run of run 013 (`make signoff ECO=0` at d3babbb, on the route of the flow of d00804d); run 011 |
+| Hold at FF, 8 ps uncertainty | routed: -7.7 ps at FF (6 of 34,621 endpoints) and -19.2 ps at SS (1), worst on the input port path scan_in[7] into context_banks.banks[5].black_a[0]/SI; open. Run 011: -10.0 ps at FF (207), -12.6 ps at SS (70). The ECO's repair on the extracted wires of run 010 reached +2.0 ps at FF and +2.2 ps at SS with 459 buffers, but its route has not been seen to finish | whole run of run 013 (`make signoff ECO=0` at d3babbb, on the route of the flow of d00804d); run 011 |
+| Max transition 70 ps data, 45 ps clock | routed: 378 pins over 70 ps at SS, 194 at TT, 184 at FF, worst _161266_/B 197.6 ps, one of 33 pins on net29694, a BUFx5 driving 32 inputs (run 011: 502 at SS, worst 237.4 ps at a dummy load); 12 of 16,512 clock pins over 45 ps at TT, worst 86.8 ps at context_banks.banks[7].gain_b[12]; SS and FF pass (run 011: 11, 91.4 ps); open | whole run of run 013 (`make signoff ECO=0` at d3babbb, on the route of the flow of d00804d); run 011 |
+| Clock skew within 80 ps | routed, with the SPEF: 106.4 ps at SS (widest of late and early spreads, SRAMs included; `make check-skew`), open (run 010: 110.0 ps). Three attempts at the clock-tree stage (drivers for the macro band, clock gates retapped up the tree, tap buffers for them) reached 88.7 to 95.3 ps there against 95.3 without, each with clock transitions over the limit, and were not kept | whole run of run 013 (`make signoff ECO=0` at d3babbb, on the route of the flow of d00804d); attempts in run 009 |
+| SLVT at most 25% of instances | 5.6% of the routed database, 7,229 of 129,425 cells (`make check-slvt_share`) | run 013 (route of the flow of d00804d, finished without the ECO at d3babbb) |
+| Scan shift through every chain; no unknown control output after reset | 9 of 9 chains shift, 16,504 flops; 0 of 485 samples unknown in Icarus | `make check-scan_shift`, `check-xprop` on the routed database, run 013 (route of the flow of d00804d, finished without the ECO at d3babbb) |
+| 1.5:1 outline at 52% utilization | die 303.37 x 202.23 um (61,351 um2), core 299.05 x 197.91 um, 52.0% as planned (57.4% final) | floorplan of e384ed4, `doc/plan.rst`; `make check-utilization`, run 013 (route of the flow of d00804d, finished without the ECO at d3babbb) |
+| One third of the M7 tracks reserved | routed: no M7 wire, via landing or pin on a reserved track (`make check-reserved_m7`: 0 shapes, 130,501 routed nets and 54,270 supply shapes checked); the LEF abstract leaves all 1,580 reserved tracks open (`make check-lef_m7`) | run 013 (route of the flow of d00804d, finished without the ECO at d3babbb) |
+| Clock routing above the leaf buffers on M5 to M7 | routed: 261.7 um of trunk wire off M5 to M7 on 131 of 815 trunk nets besides pin access (`make check-clock_layers` fails); open (run 010: 276.9 um on 129 nets). The longest pieces are runs laid on M4 beneath their M6 guides (run 013) | run 013 (route of the flow of d00804d, finished without the ECO at d3babbb) |
+| Static drop within 2.5% per rail | VDD 0.89% (6.22 mV), VSS 1.35% (9.46 mV) with points over each pad, at 116.4 mW; 1.48% and 2.09% with one point a bump; passes (run 008, old grid: VSS 2.91%) | whole run of run 013 (`make signoff ECO=0` at d3babbb, on the route of the flow of d00804d) |
 | Planned size about 50,000 cells, BANDS 2 to 8 | 100,792 cells at BANDS=2 on this machine's Yosys 0.69 (101,134 at the freeze; first synthesis 106,207 at 2, 112,694 at 4, 125,180 at 8) | synthesis of e384ed4, runs 001 and 008 |
-| Bench coverage 90% of lines and branches | 98.9% lines, 98.1% branches | whole run of run 011 (`make signoff ECO=0` at 69d52ce) |
-| Mutants 85% of 30, 70% of 20 in control logic | 28 of 30, 20 of 20 | whole run of run 011 (`make signoff ECO=0` at 69d52ce) |
+| Bench coverage 90% of lines and branches | 98.9% lines, 98.1% branches | whole run of run 011 (`make signoff ECO=0` at 69d52ce); passes again in whole run of run 013 (`make signoff ECO=0` at d3babbb, on the route of the flow of d00804d) |
+| Mutants 85% of 30, 70% of 20 in control logic | 28 of 30, 20 of 20 | whole run of run 011 (`make signoff ECO=0` at 69d52ce); passes again in whole run of run 013 (`make signoff ECO=0` at d3babbb, on the route of the flow of d00804d) |
 
 The design is flat, so no flat timing across a hierarchy applies. Open items
 are listed in `signoff/pending`.
