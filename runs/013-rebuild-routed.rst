@@ -154,8 +154,13 @@ earlier. The dummy loads no longer show in the transitions. The worst 33
 transition pins are on one net, net29694: a BUFx5 (place29704, at 111.2,
 143.4 um) drives 32 inputs, NOR2x2 B pins and two buffers, within 8.5 x 3.8
 um, and its output reads 174 ps at SS; the next pins are at 143 ps and then
-near 105 ps. Why the repair at global route left this net weak has not been
-traced. The clock pins over the limit at TT are on other leaf nets than in
+near 105 ps. The net had 7 pins on the clock-tree database and 33 on the
+global-route database: the global-route stage repairs transitions first
+(``repair_design -slew_margin 20``) and then setup, and the setup repair
+removed the buffers that had split this net's loads, with no transition repair
+after it (read from ``flow/scripts/groute.tcl`` and the two databases). A
+transition repair after the last setup repair there, or on these few nets in
+the ECO, is the fix; neither is built yet. The clock pins over the limit at TT are on other leaf nets than in
 run 011 (worst context_banks.banks[7].gain_b[12]); they have not been traced
 either.
 
