@@ -160,9 +160,15 @@ global-route database: the global-route stage repairs transitions first
 removed the buffers that had split this net's loads, with no transition repair
 after it (read from ``flow/scripts/groute.tcl`` and the two databases). A
 transition repair after the last setup repair there, or on these few nets in
-the ECO, is the fix; neither is built yet. The clock pins over the limit at TT are on other leaf nets than in
-run 011 (worst context_banks.banks[7].gain_b[12]); they have not been traced
-either.
+the ECO, is the fix; neither is built yet. The clock pins over the limit at TT are on gated leaf nets that the
+clock-tree stage's split of wide leaf nets left whole. The two worst,
+``clknet_1_0__leaf_context_banks.banks[7].gates[4].gate.gated_clk`` (a BUFx12
+and 11 registers over 37.2 um) and the net of ``banks[9].gates[8]`` (the run-011
+worst, 35.3 um), each carry one of the tree builder's dummy loads (clkload180,
+clkload163) on the clock-tree database, and the split takes only nets whose
+every load is a register (``leaf_sinks`` in ``flow/scripts/cts.tcl``), so it
+passed them by. Counting the dummy load with the half nearest to it is the fix;
+it is not built yet.
 
 Not done
 --------
