@@ -166,6 +166,19 @@ foreach inst [$block getInsts] {
 # builder leaves small gated nets as one cluster whatever their spread, and the move above then
 # puts their buffer at the gate: on the routed database of run record 010 a BUFx12 there drove 12
 # registers spread over 36.5 um, and their clock pins reached 91 ps at TT after routing.
+# A net that also carries one of the tree builder's dummy loads (an inverter or buffer with a free
+# output) is split too: on the route of run record 013 the two worst clock pins were on such nets,
+# which a split of register-only nets had passed by. The spread is that of the registers; the
+# dummy load stays on the first buffer, and the move below puts it beside that buffer.
+proc dummy_load {iterm} {
+  set inst [$iterm getInst]
+  if {![string match {[BI][UN]*} [[$inst getMaster] getName]]} {
+    return 0
+  }
+  set output [$inst findITerm Y]
+  expr {$output ne "NULL" && [$output getNet] eq "NULL"}
+}
+
 proc leaf_sinks {inst} {
   if {![string match BUF* [[$inst getMaster] getName]]} {
     return {}
@@ -176,7 +189,7 @@ proc leaf_sinks {inst} {
   }
   set sinks {}
   foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
+    if {![$iterm isInputSignal] || [dummy_load $iterm]} continue
     if {![is_register [$iterm getInst]]} {
       return {}
     }

@@ -110,6 +110,13 @@ if {[dict size $at_ss]} {
 # with FF's derates and -48.9 ps with the envelope after it. A second setup repair takes it back;
 # on that database it changed 90 cells in 4 minutes and left hold as it was.
 repair_timing -setup
+
+# Transitions again
+# Setup repair removes buffers, and with them the split of a net's loads: on the route of run
+# record 013 the worst 33 transition pins (up to 198 ps at SS) hung on one BUFx5 whose net had 7
+# loads after the clock tree and 32 here. So transitions are repaired to 80% of their limits once
+# more after the last setup repair.
+repair_design -slew_margin 20
 unset_path_exceptions -setup -from [get_ports scan_en]
 
 global_route -start_incremental
