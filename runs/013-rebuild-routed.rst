@@ -66,14 +66,34 @@ the router off M2 to M4 between the stacks (for example, trunk runs too short
 to be worth M6 kept on M5 by global route, or a second, trunk-only route with
 the lower layers closed away from the pins); neither is built yet.
 
-A trial of the second kind was started on the global-route database in a
-session of its own (not committed): the guides of every net but the 815
-trunk nets taken away, M2 to M4 closed by 78,762 obstructions except within
-1 um of the trunk nets' 2,805 pins, and the detailed router run on that. With
-only the trunk nets to route, the router held 17.6 GB a fifth into its first
-iteration at 4 threads, against 23.8 GB at that point in run 008's full route
-at 8: the router's memory follows its work units over the die, not the nets
-it routes (see run record 010 on the batches of units).
+A trial of the second kind was run on the global-route database in a
+session of its own (script not committed): the guides of every net but the
+815 trunk nets taken away, M2 to M4 closed by 78,762 obstructions except
+within 1 um of the trunk nets' 2,805 pins, and the detailed router run on
+that at 8 threads. After its first iteration (38.2 minutes, after 10.9
+minutes of pin access):
+
+::
+
+    [INFO DRT-0199]   Number of violations = 552.
+    Total wire length on LAYER M2 = 208 um.
+    Total wire length on LAYER M3 = 446 um.
+    Total wire length on LAYER M4 = 340 um.
+    Total wire length on LAYER M5 = 5588 um.
+    Total wire length on LAYER M6 = 6474 um.
+    [INFO DRT-0267] cpu time = 04:53:45, elapsed time = 00:38:09, memory = 29612.98 (MB), peak = 30554.93 (MB)
+
+Against the trunk nets of the full route (M2 212.0 um, M3 481.4 um, M4 489.5
+um, of which about 880 um is pin access in the clock-layer report's terms),
+M4 fell by 150 um, but the trunk nets alone left 552 violations, 124 of them
+on M6 and V5 (shorts, spacing and cut spacing), so closing the lower layers
+crowds the trunk into M5 and M6 where it meets the supply straps. Whether
+the pieces beyond pin access are gone is not known: the trial was still in
+its second iteration when this record was written, and its database was
+not read. The router held 30.6 GB with only the trunk nets to route, against
+41.8 GB in the first iteration of the full route: the router's memory
+follows its work units over the die, not the nets it routes (see run record
+010 on the batches of units).
 
 Whole sign-off run
 ------------------
@@ -176,6 +196,35 @@ Not done
 - The post-route ECO: hold (one port path and six FF endpoints) and the
   worst transition nets would be its work; it was not run, since its route
   and a second sign-off do not fit in the time left.
-- The trunk-only route trial (above) had not finished its first iteration
-  when this record was written, so its result is not known.
+- The trunk-only route trial (above) is judged on its first iteration only.
 - No release run on this database.
+
+Changes for the next rebuild
+----------------------------
+
+From the causes above, commit 11c0ffa changes two stages; neither has been
+routed:
+
+- Clock-tree stage: a wide leaf net that carries a dummy load is split too
+  (the spread is that of its registers; the dummy load stays with the first
+  buffer). ``make cts`` from the unchanged placement, 28 minutes:
+
+  ::
+
+      Wide leaf nets: 36 buffers added to split them
+      Dummy loads: 316 moved beside their drivers
+      Timing: setup WNS 1.6 ps, TNS 0.0 ps at SS without scan_en
+      Timing: hold WNS -10.4 ps, TNS -50.9 ps at FF, -11.4 ps with the envelope derates
+      Repair: 15 cells from setup repair, 4822 hold buffers, 773 of them on SRAM inputs
+      Clock transitions: worst 55.7 ps, 3 pins over 45 ps at SS
+      Clock final: clk at SS: registers 537.9 to 632.1 ps, mean 560.3, skew 94.1 ps
+
+  36 split buffers against 8 in run 012 (the 21 wide nets with a dummy load,
+  counted on the run-012 clock-tree database before the change, and second
+  splits). Run 012's clock-tree stage also left three pins over 45 ps at SS,
+  at the inputs of the SRAM clock tap buffers; which pins these three are was
+  not read here.
+- Global-route stage: transitions repaired to 80% of their limits once more
+  after the last setup repair. Not run yet; the stage took 2 h 17 min in run
+  012 (12:42 to 14:59), so it and the 4 h 27 min detailed route do not fit one
+  working session together.

@@ -239,3 +239,19 @@ from the commit named in the record.
      - none
      - signoff drc and lvs pass
      - SIGNOFF OPEN: slack, clocks, electrical; 378 transition pins at SS, 12 clock pins at TT; skew 106.4 ps; trunk off M5 to M7 261.7 um
+   * - ``013-rebuild-routed``: trunk-only route trial
+     - trunk nets alone, M2 to M4 closed beyond 1 um of their pins, first iteration
+     - n/a
+     - n/a
+     - n/a
+     - none
+     - 552 after the first iteration
+     - trunk M4 340 um against 489.5 in the full route; 30.6 GB peak with 815 nets
+   * - ``013-rebuild-routed``: clock tree of commit 11c0ffa
+     - clock tree with wide leaf nets split despite a dummy load
+     - +1.6 (SS, placement parasitics)
+     - 0
+     - -10.4 at FF
+     - n/a
+     - not routed
+     - 36 split buffers; spread 94.1 ps at SS; 4,822 hold buffers; 28 min
