@@ -24,7 +24,12 @@ at FF on six endpoints, 378 pins are over the 70 ps transition limit at SS
 passes at every corner (+9.9 ps at SS). Two own checks fail too: skew is
 106.4 ps against 80, and 261.7 um of clock trunk lie off M5 to M7, which run
 record 013 traces to runs that the detailed router lays on M4 beneath their
-M6 guides. The post-route ECO (hold at FF then SS on the extracted wires) has
+M6 guides. Commit 11c0ffa changes the clock-tree stage (wide gated leaf nets
+that carry a dummy load are split too, the cause found for the worst clock
+transitions)
+and the global-route stage (transitions repaired again after its last setup
+repair, the cause of the worst data transitions); its clock tree is built,
+nothing after it. The post-route ECO (hold at FF then SS on the extracted wires) has
 not been seen to finish its detailed route, so it is not in the default `make
 signoff`. No release run has completed, so release 1.0 is not made.
 
