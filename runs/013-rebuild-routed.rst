@@ -87,10 +87,12 @@ Against the trunk nets of the full route (M2 212.0 um, M3 481.4 um, M4 489.5
 um, of which about 880 um is pin access in the clock-layer report's terms),
 M4 fell by 150 um, but the trunk nets alone left 552 violations, 124 of them
 on M6 and V5 (shorts, spacing and cut spacing), so closing the lower layers
-crowds the trunk into M5 and M6 where it meets the supply straps. Whether
-the pieces beyond pin access are gone is not known: the trial was still in
-its second iteration when this record was written, and its database was
-not read. The router held 30.6 GB with only the trunk nets to route, against
+crowds the trunk into M5 and M6 where it meets the supply straps. After its second iteration (89.3 minutes in all) the trunk
+nets had 20 violations left, and the diagnosis script on its database found
+135.2 um of trunk wire on M2 to M4 beyond 1 um of the pins, on 140 shapes
+(M4 64.0 um, M3 44.5 um, M2 26.7 um), against 262.1 um on 213 shapes in the
+full route: half of it, not all. The rest of the nets were not routed after
+it, so whether the trunk keeps that through the full route is not known. The router held 30.6 GB with only the trunk nets to route, against
 41.8 GB in the first iteration of the full route: the router's memory
 follows its work units over the die, not the nets it routes (see run record
 010 on the batches of units).
@@ -196,7 +198,8 @@ Not done
 - The post-route ECO: hold (one port path and six FF endpoints) and the
   worst transition nets would be its work; it was not run, since its route
   and a second sign-off do not fit in the time left.
-- The trunk-only route trial (above) is judged on its first iteration only.
+- The trunk-only route trial (above) was not followed by the route of the
+  other nets.
 - No release run on this database.
 
 Changes for the next rebuild
