@@ -15,6 +15,13 @@ ROUTE_THREADS ?= 8
 # The ECO's detailed route has its own count, so that the routed database of either count can be
 # taken through the ECO at the count that fits in memory.
 ECO_THREADS ?= 8
+# The detailed router runs with jemalloc in place of the C library's allocator. Under the C
+# library's, each router thread's heap kept about 3 GB from which only about 0.55 GB was in use
+# (malloc_stats at 30% of the first pass), so the router's memory only grew; jemalloc hands freed
+# pages back, and the first half of the first pass gave the same violation counts (run record 014).
+# A missing library stops the stage rather than routing without it.
+JEMALLOC ?= /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
+ROUTER_MALLOC = $(if $(wildcard $(JEMALLOC)),LD_PRELOAD=$(JEMALLOC),$(error jemalloc not found at $(JEMALLOC): apt-get install libjemalloc2))
 export QT_QPA_PLATFORM ?= offscreen
 export PLACE_TIMING ?= 1
 
@@ -94,7 +101,9 @@ finish_reads = build/$(finish_source)/ife.odb
 finish_settings = FINISH_SOURCE=$(finish_source)
 place_settings = PLACE_TIMING=$(PLACE_TIMING)
 route_threads = $(ROUTE_THREADS)
-eco_settings = ECO_THREADS=$(ECO_THREADS)
+route_settings = ALLOCATOR=jemalloc
+route_env = $(ROUTER_MALLOC)
+eco_settings = ECO_THREADS=$(ECO_THREADS) ALLOCATOR=jemalloc
 
 build/floorplan/inputs.sha: $(floorplan_reads)
 build/pdn/inputs.sha: $(pdn_reads)
@@ -111,7 +120,7 @@ build/%/inputs.sha: FORCE | build/synth/ife.v build/synth/kit.tcl
 	$(call stamp,$($*_reads) flow/scripts/$*.tcl $(SESSION),$(shell openroad -version) THREADS=$(or $($*_threads),$(THREADS)) $($*_settings))
 
 build/%/ife.odb: build/%/inputs.sha
-	FINISH_SOURCE=$(finish_source) THREADS=$(or $($*_threads),$(THREADS)) $(OPENROAD) flow/scripts/$*.tcl > build/$*/ife.log 2>&1 || { tail -40 build/$*/ife.log; exit 1; }
+	$($*_env) FINISH_SOURCE=$(finish_source) THREADS=$(or $($*_threads),$(THREADS)) $(OPENROAD) flow/scripts/$*.tcl > build/$*/ife.log 2>&1 || { tail -40 build/$*/ife.log; exit 1; }
 	grep -E '^[A-Z][A-Za-z0-9 ]*: ' build/$*/ife.log || true
 
 # Post-route ECO
@@ -127,7 +136,7 @@ build/eco/ife.odb: build/eco/inputs.sha
 	rm -f build/eco/no_access.txt build/eco/route_*.log
 	for attempt in $$(seq $(ECO_ATTEMPTS)); do \
 	  log=build/eco/route_$$attempt.log; \
-	  if ECO_NO_ACCESS=build/eco/no_access.txt THREADS=$(ECO_THREADS) $(OPENROAD) flow/scripts/eco_route.tcl > $$log 2>&1; then \
+	  if $(ROUTER_MALLOC) ECO_NO_ACCESS=build/eco/no_access.txt THREADS=$(ECO_THREADS) $(OPENROAD) flow/scripts/eco_route.tcl > $$log 2>&1; then \
 	    grep -E '^[A-Z][A-Za-z0-9 ]*: ' $$log; exit 0; \
 	  fi; \
 	  pins=$$(sed -n -E 's/^\[ERROR DRT-1231\] Pin (.*) does not have access point.*/\1/p' $$log); \

@@ -28,6 +28,16 @@ global_route -start_incremental
 estimate_parasitics -placement
 read_spef -corner SS build/eco/route.spef
 read_spef -corner FF build/eco/route.spef
+# The port budgets count from the register whose clock arrival is nearest the mean, which the
+# constraints choose when they are read. Read before the wires, they chose a register 7 ps later
+# at SS than sign-off chooses on the extracted wires, and this session read -11.9 ps of hold at SS
+# on scan_in[7] where sign-off reads -19.2 ps (with this stage's SPEF or sign-off's alike). Read
+# again over sign-off's SPEF, they gave -19.4 ps, and -7.9 ps at FF against sign-off's -7.7
+# (run record 014). The SPEF is then read once more, since a port load set after it is timed
+# wrongly until it is read again.
+read_constraints
+read_spef -corner SS build/eco/route.spef
+read_spef -corner FF build/eco/route.spef
 
 # Hold is judged at each corner with that corner's derates, as sign-off times it, and setup with
 # the envelope. The timer applies one set of derates to every corner at once, so each figure is

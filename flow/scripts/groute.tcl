@@ -55,6 +55,16 @@ proc report_timing_summary {label} {
 }
 
 estimate_parasitics -global_routing
+
+# Port budgets on the global route's wires
+# The constraints count each port's budget from the register whose clock arrival is nearest the
+# mean, and choose it when they are read; read before any wire, they choose it on pin loads alone.
+# On the route of run record 013 a session that read them so counted scan_in[7] from a register
+# 7 ps later at SS than sign-off chose on the extracted wires, and read -11.9 ps of hold where
+# sign-off read -19.2 ps (run record 014), so they are read again here over the wires.
+read_constraints
+set_wire_rc -clock -layer $::automotive::clock_wire_layer
+estimate_parasitics -global_routing
 report_timing_summary "at global route"
 
 # Repair on global-route parasitics
@@ -63,14 +73,17 @@ report_timing_summary "at global route"
 set start [clock seconds]
 set masters {}
 foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
+  dict set masters [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 set_false_path -setup -from [get_ports scan_en]
 # Transitions are repaired to 80% of their limits: on the routed database of run record 010, 502
 # pins at SS were over 70 ps after detailed routing, and slew repair on the extracted wires cost
 # 38 to 63 ps of setup (run record 011), so the margin has to be taken here, before setup repair.
 repair_design -slew_margin 20
-repair_timing -setup
+# Setup repair keeps the buffers that split a net's loads: on the route of run record 013 the
+# worst 33 transition pins hung on a net that had 7 loads after the clock tree and 32 after the
+# setup repair here had removed the buffers between (run record 013).
+repair_timing -setup -skip_buffer_removal
 
 # Hold with each corner's own derates, as sign-off times it, with a margin for routing
 # The envelope's late clock derate is SS's, which found 1,915 failing endpoints here where FF's
@@ -81,6 +94,15 @@ repair_timing -setup
 # SS's, takes the endpoints still under the margin at SS; the others that the envelope flags at FF
 # pass at FF's own derates and are set aside for that pass by a false hold path, as in the ECO.
 set hold_margin 10
+# SRAM inputs lost up to 10.9 ps from here to sign-off on the route of run record 013 (four data
+# inputs of noise_filter.window.line[1].buffer.memory under 0 ps at FF, to -0.9 ps), against 5 to
+# 6 ps on run record 010's, so their clock pins take 5 ps more hold uncertainty for the repair.
+set sram_clock_pins [get_pins *memory/clk]
+if {[llength $sram_clock_pins] != 12} {
+  error "expected the 12 SRAM clock pins, found [llength $sram_clock_pins]"
+}
+# The constraints' hold uncertainty is 8 ps on every clock.
+set_clock_uncertainty -hold 13 $sram_clock_pins
 apply_derates FF
 puts [format "Hold at FF before repair: WNS %.1f ps" [worst_slack -min -scene FF]]
 repair_timing -hold -hold_margin $hold_margin
@@ -109,36 +131,60 @@ if {[dict size $at_ss]} {
 # derates (1.05 for cells against 1.1235) and spent slack that SS does not have: setup read +6.5 ps
 # with FF's derates and -48.9 ps with the envelope after it. A second setup repair takes it back;
 # on that database it changed 90 cells in 4 minutes and left hold as it was.
-repair_timing -setup
+unset_clock_uncertainty -hold $sram_clock_pins
+repair_timing -setup -skip_buffer_removal
 
 # Transitions again
-# Setup repair removes buffers, and with them the split of a net's loads: on the route of run
-# record 013 the worst 33 transition pins (up to 198 ps at SS) hung on one BUFx5 whose net had 7
-# loads after the clock tree and 32 here. So transitions are repaired to 80% of their limits once
-# more after the last setup repair.
+# Setup repair that removes buffers takes the split of a net's loads with them: on the route of
+# run record 013 the worst 33 transition pins (up to 198 ps at SS) hung on one BUFx5 whose net had
+# 7 loads after the clock tree and 32 here. The setup repairs now keep buffers, and transitions
+# are repaired to 80% of their limits once more after the hold and setup repairs.
 repair_design -slew_margin 20
 unset_path_exceptions -setup -from [get_ports scan_en]
 
-global_route -start_incremental
-set locked {}
-set changed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] ne "PLACED"} continue
-  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  } else {
-    incr changed
+# Legalization
+# Cells that repair left as they were stay locked while the new, resized and moved ones are
+# legalized, and the global route follows them.
+proc legalize_changed {before} {
+  global_route -start_incremental
+  set locked {}
+  set changed 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    set name [$inst getName]
+    if {[dict exists $before $name]
+        && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    } else {
+      incr changed
+    }
   }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+  global_route -end_incremental -congestion_report_file build/groute/congestion_repair.rpt
+  estimate_parasitics -global_routing
+  return $changed
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+set changed [legalize_changed $masters]
+report_timing_summary "after repair and legalization"
+
+# Setup once more on the legalized cells
+# Legalizing the repair's cells and the global route after it took setup at SS from +0.2 ps to
+# -93.2 ps in this stage's run of run record 014 (on reset paths from rst_n, from -0.0 to -7.8 ps
+# in run record 012's), so setup is repaired again on the legalized database, and only that
+# repair's few cells are legalized after it.
+set_false_path -setup -from [get_ports scan_en]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
-check_placement
-global_route -end_incremental -congestion_report_file build/groute/congestion_repair.rpt
-estimate_parasitics -global_routing
+repair_timing -setup -skip_buffer_removal
+unset_path_exceptions -setup -from [get_ports scan_en]
+incr changed [legalize_changed $before]
 report_timing_summary "after repair"
 puts "Repair: $changed new or resized cells, [minutes $start] min"
 

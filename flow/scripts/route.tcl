@@ -92,8 +92,10 @@ foreach net $trunk {
 puts "Trunk guides: $stacked_guides guides added between layers on $stacked_nets nets"
 
 # Detailed route
+# Each iteration's violations are written beside the final report (drc.rpt-N.rpt, or as the
+# router names them), so that where the first iterations' violations lie can be mapped.
 set start [clock seconds]
-detailed_route -output_drc build/route/drc.rpt -verbose 1
+detailed_route -output_drc build/route/drc.rpt -drc_report_iter_step 1 -verbose 1
 set violations [drt::detailed_route_num_drvs]
 set memory 0
 set status [open /proc/self/status]

@@ -122,7 +122,8 @@ RTL changes only as an ECO patch. The outline that 52% utilization gives on a
 
 The tools are those of the machine: Verilator, Yosys (with `read_slang`),
 OpenROAD and OpenSTA, OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7
-platform, KLayout, ImageMagick (`convert`, for `make picture`), Python 3 with NumPy, and the sign-off command `signoff`,
+platform, KLayout, ImageMagick (`convert`, for `make picture`), Python 3 with NumPy, jemalloc (Debian's
+`libjemalloc2`, which the detailed-route stages preload), and the sign-off command `signoff`,
 which the project needs for every check of its own limits. Only `SIGNOFF PASS`
 from `signoff` counts as signed off.
 
