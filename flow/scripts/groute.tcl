@@ -101,37 +101,41 @@ set sram_clock_pins [get_pins *memory/clk]
 if {[llength $sram_clock_pins] != 12} {
   error "expected the 12 SRAM clock pins, found [llength $sram_clock_pins]"
 }
-# The constraints' hold uncertainty is 8 ps on every clock.
-set_clock_uncertainty -hold 13 $sram_clock_pins
-apply_derates FF
-puts [format "Hold at FF before repair: WNS %.1f ps" [worst_slack -min -scene FF]]
-repair_timing -hold -hold_margin $hold_margin
-apply_derates envelope
-set at_ss [hold_endpoints SS $hold_margin]
-set left_out {}
-dict for {name pin} [hold_endpoints FF $hold_margin] {
-  if {![dict exists $at_ss $name]} {
-    lappend left_out $pin
-  }
-}
-puts "Hold at SS after the pass at FF: [dict size $at_ss] endpoints under $hold_margin ps,\
-[llength $left_out] more that the envelope flags at FF left out"
-if {[dict size $at_ss]} {
-  if {[llength $left_out]} {
-    set_false_path -hold -to $left_out
-  }
+proc repair_hold {label} {
+  global hold_margin sram_clock_pins
+  # The constraints' hold uncertainty is 8 ps on every clock.
+  set_clock_uncertainty -hold 13 $sram_clock_pins
+  apply_derates FF
+  puts [format "Hold at FF before the %s: WNS %.1f ps" $label [worst_slack -min -scene FF]]
   repair_timing -hold -hold_margin $hold_margin
-  if {[llength $left_out]} {
-    unset_path_exceptions -hold -to $left_out
+  apply_derates envelope
+  set at_ss [hold_endpoints SS $hold_margin]
+  set left_out {}
+  dict for {name pin} [hold_endpoints FF $hold_margin] {
+    if {![dict exists $at_ss $name]} {
+      lappend left_out $pin
+    }
   }
+  puts "Hold at SS after the $label at FF: [dict size $at_ss] endpoints under $hold_margin ps,\
+[llength $left_out] more that the envelope flags at FF left out"
+  if {[dict size $at_ss]} {
+    if {[llength $left_out]} {
+      set_false_path -hold -to $left_out
+    }
+    repair_timing -hold -hold_margin $hold_margin
+    if {[llength $left_out]} {
+      unset_path_exceptions -hold -to $left_out
+    }
+  }
+  unset_clock_uncertainty -hold $sram_clock_pins
 }
+repair_hold "hold repair"
 
 # Setup again, under the envelope
 # The derates apply to every corner at once, so hold repair judged setup at SS with FF's late
 # derates (1.05 for cells against 1.1235) and spent slack that SS does not have: setup read +6.5 ps
 # with FF's derates and -48.9 ps with the envelope after it. A second setup repair takes it back;
 # on that database it changed 90 cells in 4 minutes and left hold as it was.
-unset_clock_uncertainty -hold $sram_clock_pins
 repair_timing -setup -skip_buffer_removal
 
 # Transitions again
@@ -183,6 +187,12 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 repair_timing -setup -skip_buffer_removal
+
+# Hold once more
+# That setup repair (61 cells resized, 17 buffers) took hold at SS from -7.0 ps to -28.2 ps in the
+# stage's second run of run record 014, since setup repair does not keep hold's margin, so hold
+# is repaired once more, the same way, before its cells are legalized with the setup repair's.
+repair_hold "last hold repair"
 unset_path_exceptions -setup -from [get_ports scan_en]
 incr changed [legalize_changed $before]
 report_timing_summary "after repair"
