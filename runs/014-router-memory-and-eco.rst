@@ -22,8 +22,8 @@ With ``MALLOC_MMAP_THRESHOLD_=131072`` (the C library's allocator with a fixed
 threshold for mapping large blocks), the router's own lines read 14,350 MB at
 10% and 24,687 MB at 20%, against 14,370 and 24,567 MB in run record 013: no
 change. At 30% of the pass the allocator's statistics (``malloc_stats``,
-called in the running process through ``gdb``) gave, for the seven thread heaps
-it listed in full:
+called in the running process through ``gdb``) gave, for its seven large
+thread heaps (eight more held about 55 MB each):
 
 ::
 
@@ -34,9 +34,9 @@ it listed in full:
     Arena 7:  system bytes = 3334291456   in use bytes = 569464928
 
 So each router thread's heap held about 3 GB of which about 0.55 GB was in
-use: the rest was freed but kept by the allocator, split between the objects
-that a finished work unit leaves in the design. (The main heap's and the
-totals' counters are 32-bit and had wrapped, so they are not used here.)
+use: the rest was free space that the allocator kept from the system. (The
+main heap's and the totals' counters are 32-bit and had wrapped, since the
+main heap read more in use than held, so they are not used here.)
 
 With jemalloc preloaded (``LD_PRELOAD`` of Debian's ``libjemalloc2``), on the
 same database and thread count:
@@ -293,3 +293,66 @@ follow that band. A lower density target, so that the logic spreads over the
 north strip and the top of the macro row, is the next fix for the router's
 time and its first iteration; it needs a rebuild from placement (about
 7 hours to a routed database), so it was not made here.
+
+Global route of commit f3458fd
+------------------------------
+
+``make groute`` with the changes above, started at 04:19 on the same clock
+tree and written at 06:29 (119.6 minutes of repair), beside the detailed
+route above:
+
+::
+
+    Global route: no overflow, 5.3 min
+    Timing at global route: setup WNS -240.0 ps, TNS -9736.7 ps at SS, hold WNS -33.0 ps, TNS -3292.7 ps at SS, WNS -33.7 ps, TNS -4715.1 ps at FF
+    [INFO RSZ-0038] Inserted 3881 buffers in 2084 nets.                          (transitions, as before)
+    setup repair, keeping buffers: +0.150 ps (96 buffers, 421 resized)
+    [INFO RSZ-0032] Inserted 4579 hold buffers.                                  (FF, 10 ps margin, SRAM clock pins 13 ps)
+    Hold at SS after the pass at FF: 25 endpoints under 10 ps, 2912 more that the envelope flags at FF left out
+    [INFO RSZ-0032] Inserted 25 hold buffers.
+    setup repair, keeping buffers: +0.031 ps (4 buffers, 90 resized)
+    [INFO RSZ-0034] Found 38 slew violations.                                    (14 buffers in 37 nets)
+    Timing after repair and legalization: setup WNS -44.3 ps, TNS -1715.0 ps at SS, hold WNS -7.0 ps, TNS -12.1 ps at SS, WNS -0.5 ps, TNS -0.5 ps at FF
+    setup repair on the legalized cells: +0.015 ps (17 buffers, 61 resized), 72 cells legalized
+    Timing after repair: setup WNS -2.6 ps, TNS -10.0 ps at SS, hold WNS -28.2 ps, TNS -163.4 ps at SS, WNS -8.1 ps, TNS -8.5 ps at FF
+    Repair: 9561 new or resized cells, 119.6 min
+
+Keeping the buffers left 38 transition misses for the second transition repair
+(75 before), and the legalization cost 44.3 ps instead of 93.2; the setup
+repair after it took setup back to -2.6 ps at SS, but cost hold at SS 21 ps
+(to -28.2 ps), since setup repair does not keep hold's margin.
+
+A hold stage of its own, tried and dropped
+------------------------------------------
+
+To spare the two-hour stage, a stage of its own (``make hold``, not kept)
+read that database, timed it on the guides stored in it, repaired hold as the
+global-route stage does, legalized its cells and routed their nets globally
+again:
+
+::
+
+    Timing from the global-route stage: setup WNS -26.0 ps, TNS -661.1 ps at SS, hold WNS -45.8 ps, TNS -2011.0 ps at SS, WNS -31.1 ps, TNS -1413.9 ps at FF
+    [INFO RSZ-0032] Inserted 1036 hold buffers.
+    Hold at SS after the pass at FF: 14 endpoints under 10 ps, 2144 more that the envelope flags at FF left out
+    [INFO RSZ-0032] Inserted 10 hold buffers.
+    Timing after hold repair: setup WNS -42.2 ps, TNS -6352.8 ps at SS, hold WNS 10.1 ps, TNS 0.0 ps at SS, WNS 9.8 ps, TNS 0.0 ps at FF
+    Hold repair: 1046 new or resized cells, 7.0 min
+
+Timed on the stored guides, the database read setup -26.0 ps and hold
+-45.8 ps at SS, against the stage's own -2.6 and -28.2 ps. The stored guides
+are not what the stage timed: after its repair the stage raises trunk runs to
+M5 and M6 and moves leaf guides down to M3 and M4, and the guides are boxes.
+The same reading of run record 013's global-route database gave:
+
+::
+
+    Timing groute d00804d DB (run 013), guides of the DB: setup WNS -17.9 ps, TNS -1051.1 ps at SS, hold WNS -23.7 ps, TNS -419.1 ps at SS, WNS -14.5 ps, TNS -845.6 ps at FF
+
+where its stage had read setup -7.8 ps and hold +7.2 / -5.2 ps, and sign-off
+after routing read setup +9.9 ps and hold -19.2 / -7.7 ps, worst on a port path. So the stored guides judge both setup and hold far more harshly than
+the routed layout; a repair on them adds hold buffers where the route needs
+none (1,046 here) and pays setup for them. The separate stage was dropped,
+and the global-route stage repairs hold once more itself, after its last setup
+repair and before legalizing that repair's cells (commit 2231f78; its run
+was started at 06:48 and is the start of the next route).

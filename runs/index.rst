@@ -255,3 +255,51 @@ from the commit named in the record.
      - n/a
      - not routed
      - 36 split buffers; spread 94.1 ps at SS; 4,822 hold buffers; 28 min
+   * - ``014-router-memory-and-eco``: allocator trials
+     - first iteration of run 013's route again, C library with a fixed mmap threshold, then jemalloc, stopped part way
+     - n/a
+     - n/a
+     - n/a
+     - none
+     - same counts as run 013 at 10% to 50%
+     - thread heaps 3 GB with 0.55 GB in use; jemalloc falls back to 9.0 GB between batches
+   * - ``014-router-memory-and-eco``: ECO on run 013's route
+     - ECO repair and the first iteration of its detailed route, stopped in the second
+     - +9.9 (SS, extracted)
+     - 0
+     - -11.9 at SS read by the stage (sign-off -19.2: other reference register); +2.0 after 32 buffers, before routing
+     - n/a
+     - 711 after the first iteration (57.7 min, 37.3 GB peak)
+     - port budgets re-read over the SPEF give -19.4 ps, as sign-off
+   * - ``014-router-memory-and-eco``: global route of commit 11c0ffa
+     - global route and repair
+     - -93.2 (SS, global-route parasitics)
+     - -9,689.4
+     - -2.0 at SS, -7.8 at FF
+     - none
+     - n/a
+     - setup lost in legalization after repair (+0.16 before); not taken to sign-off
+   * - ``014-router-memory-and-eco``: detailed route of that global route
+     - detailed route with jemalloc, 8 threads (running when recorded)
+     - n/a
+     - n/a
+     - n/a
+     - none
+     - 28,198 after the first iteration, 2,976 after the second
+     - 38.4 GB peak over both (46.2 GB in run 013); violations in the logic band packed to 0.6
+   * - ``014-router-memory-and-eco``: global route of commit f3458fd
+     - global route and repair, setup repair after legalization
+     - -2.6 (SS, global-route parasitics)
+     - -10.0
+     - -28.2 at SS, -8.1 at FF (the last setup repair cost 21 ps at SS)
+     - none
+     - n/a
+     - 9,561 cells changed, 119.6 min; not routed
+   * - ``014-router-memory-and-eco``: hold stage on that database (dropped)
+     - hold repair timed on the stored guides, legalization
+     - -42.2 (SS, stored guides)
+     - -6,352.8
+     - +10.1 at SS, +9.8 at FF (1,046 buffers)
+     - none
+     - n/a
+     - stored guides read 26 ps worse setup than the stage; run 013's likewise against its sign-off; dropped

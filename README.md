@@ -26,19 +26,29 @@ passes at every corner (+9.9 ps at SS). Two own checks fail too: skew is
 record 013 traces to runs that the detailed router lays on M4 beneath their
 M6 guides. Commit 11c0ffa changes the clock-tree stage (wide gated leaf nets
 that carry a dummy load are split too, the cause found for the worst clock
-transitions)
-and the global-route stage (transitions repaired again after its last setup
-repair, the cause of the worst data transitions); its clock tree is built,
-nothing after it. The post-route ECO (hold at FF then SS on the extracted wires) has
-not been seen to finish its detailed route, so it is not in the default `make
-signoff`. No release run has completed, so release 1.0 is not made.
+transitions). Its global route lost setup to -93.2 ps at SS in the
+legalization after the repair (run record 014), so it was not taken to
+sign-off; commit f3458fd changes the global-route stage again (the
+constraints read again over the wires, so that the port budgets count from
+the register that sign-off chooses, the cause of the hold miss on scan_in[7];
+setup repair that keeps the transition repair's buffers; 5 ps more hold
+uncertainty on SRAM clock pins during hold repair; a setup repair after
+legalization, and commit 2231f78 a hold repair after that setup repair,
+which had cost 21 ps of hold at SS). The global route of 2231f78 is the next
+start for the route (run record 014). The post-route ECO's detailed route costs a
+whole pass of the router (57.7 minutes, 711 violations after it, run record
+014), so hold is to be met before the route, and the ECO is not in the default
+`make signoff`. No release run has completed, so release 1.0 is not made.
 
-The detailed route takes 4 h 27 min at 8 threads and 45.1 GB (run record
-013), and the flow to global route 3 h 17 min (run record 012), so a closing
-run from an empty build folder takes close to nine hours against a target of
-five, and the router's memory is over the 40 GB target; both are open. CI
-(`.ci/run` on a clean clone of commit 4710f98) passed in 17.5 minutes
-(1,052 s), within its 20-minute aim.
+The detailed route took 4 h 27 min at 8 threads and 45.1 GB in run record 013.
+The router now runs with jemalloc, under which its first two iterations
+peaked at 38.4 GB (46.2 GB before) and took 59.9 and 65.6 minutes (run record
+014); its violations lie in the logic band that the placement packs to a
+density of 0.6 while the north strip stays empty. The flow to global route
+takes 3 h 17 min (run record 012), so a closing run from an empty build folder
+takes about eight and a half hours against a target of five: open. CI
+(`.ci/run` on a clean clone of commit d7ff35e) passed in 18.4 minutes
+(1,101 s), within its 20-minute aim.
 
 ![Routed layout of the frozen RTL: twelve macros in one south row, logic above them, pins on the west, east and north edges](runs/routed.png)
 
