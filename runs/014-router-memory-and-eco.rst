@@ -212,6 +212,8 @@ second run (one thread for most of it). Its lines so far:
     [INFO DRT-0267] cpu time = 07:48:05, elapsed time = 00:59:51, memory = 4686.63 (MB), peak = 38203.10 (MB)
     [INFO DRT-0199]   Number of violations = 2976.
     [INFO DRT-0267] cpu time = 08:33:11, elapsed time = 01:05:35, memory = 4538.17 (MB), peak = 38422.66 (MB)
+    [INFO DRT-0199]   Number of violations = 1766.
+    [INFO DRT-0267] cpu time = 07:07:10, elapsed time = 00:55:30, memory = 4508.42 (MB), peak = 38422.66 (MB)
 
 Against run record 013's route (C library, 8 threads, nothing beside it):
 
@@ -227,10 +229,15 @@ Against run record 013's route (C library, 8 threads, nothing beside it):
    * - second
      - 2,977 violations, 78.4 min, 42.9 GB at its end, 46.2 GB peak
      - 2,976 violations, 65.6 min, 4.5 GB at its end, 38.4 GB peak
+   * - third
+     - 1,722 violations, 52.1 min, 42.1 GB at its end, 46.2 GB peak
+     - 1,766 violations, 55.5 min, 4.5 GB at its end, 38.4 GB peak
 
-The peak of the first two iterations, which were run record 013's highest,
-is now 38.4 GB, under the 40 GB target; the rest of the route was not
-finished when this record was written (see below). The peak is a batch's own
+The peak of the first three iterations, which were run record 013's
+highest, is now 38.4 GB, under the 40 GB target, and the three took 181
+minutes against 188. The fourth iteration was running when this record was
+written (07:15); the route is of a database that is not taken to sign-off,
+and its whole time is not recorded here. The peak is a batch's own
 working set, so jemalloc does not lower it further.
 
 The router wrote its violations after the second iteration

@@ -285,8 +285,8 @@ from the commit named in the record.
      - n/a
      - n/a
      - none
-     - 28,198 after the first iteration, 2,976 after the second
-     - 38.4 GB peak over both (46.2 GB in run 013); violations in the logic band packed to 0.6
+     - 28,198 after the first iteration, 2,976 after the second, 1,766 after the third
+     - 38.4 GB peak over the three (46.2 GB in run 013); violations in the logic band packed to 0.6
    * - ``014-router-memory-and-eco``: global route of commit f3458fd
      - global route and repair, setup repair after legalization
      - -2.6 (SS, global-route parasitics)
