@@ -235,9 +235,24 @@ Against run record 013's route (C library, 8 threads, nothing beside it):
 
 The peak of the first three iterations, which were run record 013's
 highest, is now 38.4 GB, under the 40 GB target, and the three took 181
-minutes against 188. The fourth iteration was running when this record was
-written (07:15); the route is of a database that is not taken to sign-off,
-and its whole time is not recorded here. The peak is a batch's own
+minutes against 188. The route then ended clean at 08:12, after the record's
+first landing:
+
+::
+
+    [INFO DRT-0199]   Number of violations = 38.      (iteration 3, 34.7 min)
+    [INFO DRT-0199]   Number of violations = 13.      (iteration 4, 18.2 min)
+    [INFO DRT-0199]   Number of violations = 13.      (iteration 5, 0.3 min)
+    [INFO DRT-0199]   Number of violations = 0.       (iteration 6, stubborn tiles, 4.4 min)
+    Detailed route: 0 violations, 248.3 min, peak memory 37.5 GB
+    Fabric tracks: 0 M7 shapes on them, 0 M7 wires against its direction, 104 nets walked
+    Clock layers, trunk: M1 0.0 um, M2 213.9 um, M3 493.6 um, M4 487.5 um, M5 5708.4 um, M6 6502.7 um, M7 19.1 um
+
+So a whole route with jemalloc took 248.3 minutes against 266.5 and stayed
+at 37.5 GB (the process's high-water mark; the router's own line 38.4 GB),
+under the 40 GB target, with 8 threads. The route is of a database that is
+not taken to sign-off (setup -93.2 ps at global route), so no sign-off run
+was made on it. The peak is a batch's own
 working set, so jemalloc does not lower it further.
 
 The router wrote its violations after the second iteration

@@ -280,13 +280,13 @@ from the commit named in the record.
      - n/a
      - setup lost in legalization after repair (+0.16 before); not taken to sign-off
    * - ``014-router-memory-and-eco``: detailed route of that global route
-     - detailed route with jemalloc, 8 threads (running when recorded)
+     - detailed route with jemalloc, 8 threads
      - n/a
      - n/a
      - n/a
      - none
-     - 28,198 after the first iteration, 2,976 after the second, 1,766 after the third
-     - 38.4 GB peak over the three (46.2 GB in run 013); violations in the logic band packed to 0.6
+     - 0 after 7 iterations (28,198 after the first)
+     - 248.3 min, 37.5 GB peak (run 013: 266.5 min, 45.1 GB); violations in the logic band packed to 0.6; not signed off
    * - ``014-router-memory-and-eco``: global route of commit f3458fd
      - global route and repair, setup repair after legalization
      - -2.6 (SS, global-route parasitics)

@@ -41,9 +41,9 @@ whole pass of the router (57.7 minutes, 711 violations after it, run record
 `make signoff`. No release run has completed, so release 1.0 is not made.
 
 The detailed route took 4 h 27 min at 8 threads and 45.1 GB in run record 013.
-The router now runs with jemalloc, under which its first three iterations
-peaked at 38.4 GB (46.2 GB before) and took 181 minutes against 188 (run
-record 014); its violations lie in the logic band that the placement packs to a
+The router now runs with jemalloc, under which a whole route took 248.3
+minutes at 37.5 GB (run record 014, on a global route not taken to sign-off),
+under the 40 GB target; its violations lie in the logic band that the placement packs to a
 density of 0.6 while the north strip stays empty. The flow to global route
 takes 3 h 17 min (run record 012), so a closing run from an empty build folder
 takes about eight and a half hours against a target of five: open. CI
