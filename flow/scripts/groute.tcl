@@ -101,13 +101,24 @@ set sram_clock_pins [get_pins *memory/clk]
 if {[llength $sram_clock_pins] != 12} {
   error "expected the 12 SRAM clock pins, found [llength $sram_clock_pins]"
 }
+# Setup as the pass at FF sees it
+# The pass at FF runs under FF's derates, so the timer judges setup at SS with FF's late cell
+# derate (1.05) where the envelope and sign-off take SS's (1.1235), and the repair keeps setup
+# slack that SS does not have. In the stage's run of run record 015 that pass put hold buffers
+# for the reset's path to pix_out_valid at the root of the reset from rst_n (three in series after
+# all passes, 62 ps), which every reset path into the registers shares under the 943 ps bound:
+# setup at SS fell from +0.015 ps to -42.3 ps. The pass at FF therefore keeps a setup margin of
+# what that derate gap costs a path of one clk period.
+set ff_setup_margin [expr {[get_property [get_clocks clk] period] * (1.0 -
+  [dict get $::automotive::derates FF cell_late] / [dict get $::automotive::derates envelope cell_late])}]
+puts [format "Hold repair at FF keeps a setup margin of %.1f ps" $ff_setup_margin]
 proc repair_hold {label} {
-  global hold_margin sram_clock_pins
+  global hold_margin sram_clock_pins ff_setup_margin
   # The constraints' hold uncertainty is 8 ps on every clock.
   set_clock_uncertainty -hold 13 $sram_clock_pins
   apply_derates FF
   puts [format "Hold at FF before the %s: WNS %.1f ps" $label [worst_slack -min -scene FF]]
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $ff_setup_margin
   apply_derates envelope
   set at_ss [hold_endpoints SS $hold_margin]
   set left_out {}
