@@ -303,3 +303,19 @@ from the commit named in the record.
      - none
      - n/a
      - stored guides read 26 ps worse setup than the stage; run 013's likewise against its sign-off; dropped
+   * - ``015-route-of-11c0ffa-signed-and-reset-hold``: sign-off of run 014's route
+     - whole signoff run (not recorded), own checks
+     - -24.4 (SS)
+     - n/a
+     - -17.4 at SS, -6.2 at FF (scan_in[7])
+     - none
+     - 0
+     - 57.4% final; 34 data pins over 70 ps at SS, 3 clock pins over 45 ps at TT
+   * - ``015-route-of-11c0ffa-signed-and-reset-hold``: hold buffers on the reset
+     - global-route database of 2231f78, placement parasitics
+     - -43.6 on reset paths, +18.7 without the 3 root hold buffers
+     - n/a
+     - -20.1 at FF to pix_out_valid without them
+     - n/a
+     - n/a
+     - cause: hold pass at FF judges setup with FF derates; fix in 34b255f, not yet run

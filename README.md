@@ -34,8 +34,16 @@ the register that sign-off chooses, the cause of the hold miss on scan_in[7];
 setup repair that keeps the transition repair's buffers; 5 ps more hold
 uncertainty on SRAM clock pins during hold repair; a setup repair after
 legalization, and commit 2231f78 a hold repair after that setup repair,
-which had cost 21 ps of hold at SS). The global route of 2231f78 is the next
-start for the route (run record 014). The post-route ECO's detailed route costs a
+which had cost 21 ps of hold at SS). The global route of 2231f78 lost setup
+again (-42.3 ps at SS): its hold pass at FF, judging setup with FF's derates,
+put three hold buffers in series at the root of the reset from rst_n (62 ps on
+every reset path under the 943 ps bound), and commit 34b255f gives that pass a
+setup margin of the derate gap over one period (61.7 ps), not yet run to its
+end (run record 015). The route of 11c0ffa's global route, taken through a
+whole sign-off run that was not recorded, gave setup -24.4 ps at SS, hold
+-17.4/-6.2 ps on scan_in[7], 34 data pins over 70 ps at SS (378 in run 013),
+3 clock pins over 45 ps at TT (12), skew 105.6 ps and 265.0 um of trunk off
+M5 to M7 (run record 015). The post-route ECO's detailed route costs a
 whole pass of the router (57.7 minutes, 711 violations after it, run record
 014), so hold is to be met before the route, and the ECO is not in the default
 `make signoff`. No release run has completed, so release 1.0 is not made.
@@ -47,8 +55,8 @@ under the 40 GB target; its violations lie in the logic band that the placement 
 density of 0.6 while the north strip stays empty. The flow to global route
 takes 3 h 17 min (run record 012), so a closing run from an empty build folder
 takes about eight and a half hours against a target of five: open. CI
-(`.ci/run` on a clean clone of commit d7ff35e) passed in 18.4 minutes
-(1,101 s), within its 20-minute aim.
+(`.ci/run` on a clean clone of commit d59a099) passed in 17.9 minutes
+(1,074 s), within its 20-minute aim.
 
 ![Routed layout of the frozen RTL: twelve macros in one south row, logic above them, pins on the west, east and north edges](runs/routed.png)
 
