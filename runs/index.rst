@@ -319,3 +319,19 @@ from the commit named in the record.
      - n/a
      - n/a
      - cause: hold pass at FF judges setup with FF derates; fix in 34b255f, not yet run
+   * - ``016-rebuild-from-empty``: ``make signoff ECO=0`` from an empty build folder at e06f728
+     - whole signoff run, recorded, own checks
+     - +12.2 (SS, extracted)
+     - 0
+     - +4.6 at SS, +0.3 at FF
+     - none (global route)
+     - 0 (27,758 after the first pass)
+     - 57.5% final; 4 h 14 min from an empty build, route 97.9 min at 37.6 GB; 33 data pins over 70 ps at SS, 10 clock pins over 45 ps at TT, skew 105.8 ps, 255.4 um of trunk off M5 to M7
+   * - ``016-rebuild-from-empty``: placement at density 0.5 (trial)
+     - global route and repair, not routed
+     - -53.9 (SS, global-route parasitics)
+     - -134.3
+     - +11.1 at SS, +10.0 at FF
+     - none
+     - n/a
+     - skew 78.5 ps at the clock tree (94.8 at 0.6); HPWL +4.9%; not kept
