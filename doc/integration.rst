@@ -10,8 +10,9 @@ block routes signals on M2 to M7 and leaves every third M7 track free for the
 SoC's camera fabric, and M8 and M9 carry its supply straps.
 
 The figures below come from the finished layout of the frozen RTL (commit
-e384ed4), routed with the flow of commit 2ba7d7a and finished without the
-post-route ECO. The tables of pins, clock arrivals and scan chains are
+e384ed4), rebuilt from an empty build folder with the flow of commit 34b255f
+and finished without the post-route ECO (run record *A rebuild from an empty
+build folder: timing met, transitions and clock layers open*). The tables of pins, clock arrivals and scan chains are
 generated from that layout and kept in *Bluethroat-IFE integration tables*,
 and ``make integration-tables`` writes them again from a newer one. The block
 is not yet signed off, and the README lists what is still open. Figures that
@@ -122,7 +123,7 @@ Port budgets
 
 Each budget is the part of the clock period that belongs to the chip, on the
 chip's side of the pin. It counts from the block's budget reference, which is
-the mean of the registers' early and late clock arrivals (526.3 ps at SS for
+the mean of the registers' early and late clock arrivals (527.0 ps at SS for
 ``clk``, tabled under Clocks below). The minimum delay is 0 in both directions,
 so an input must not change before the reference edge, and an output can
 change right after it.
@@ -180,7 +181,7 @@ by case analysis and time no path from them.
 
 The sign-off limits hold the constraints to these budgets and require the
 registers on port paths to lie within 5% of the clock period of the mean
-arrival, 47.2 ps for ``clk``. The layout meets this with 43.3 ps at SS.
+arrival, 47.2 ps for ``clk``. The layout meets this with 43.7 ps at SS.
 
 
 Clocks
@@ -204,7 +205,7 @@ must not add it again as a latency. For the chip's clock tree, the block's
 reference of the corner. The neighbours' registers are balanced against the
 block's registers that way, not against the pin.
 
-The spread of ``clk`` arrivals over the registers and SRAMs is 112.3 ps at SS
+The spread of ``clk`` arrivals over the registers and SRAMs is 105.8 ps at SS
 on the extracted wires, against the specification's 80 ps. It is an open item.
 The latest registers sit behind the clock gates of the context banks and the
 MISRs, which their own part of the tree feeds late.
@@ -235,10 +236,10 @@ when pipe 1 is placed 247.746 um above pipe 0 at the same x, which leaves a
 channel of 45.516 um. An instance that sees its bumps elsewhere needs its
 drop computed again with those positions.
 
-The block's own drop, from the whole sign-off run of that layout (``make
-signoff ECO=0 ROUTE_THREADS=14 SIGNOFF_FLAGS=--record`` at commit 69d52ce, run
-record *Whole sign-off of the changed flow, the ECO for hold, and release
-1.0*), at 115.9 mW on the workload at TT:
+The block's own drop, from the whole sign-off run of the layout of run record
+*A rebuild from an empty build folder: timing met, transitions and clock
+layers open* (``make signoff ECO=0 SIGNOFF_FLAGS=--record`` at commit e06f728),
+at 116.5 mW on the workload at TT:
 
 .. list-table::
    :header-rows: 1
@@ -249,12 +250,12 @@ record *Whole sign-off of the changed flow, the ECO for hold, and release
      - VSS
      - Limit
    * - Points over each pad
-     - 0.89% (6.21 mV)
-     - 1.35% (9.46 mV)
+     - 0.89% (6.22 mV)
+     - 1.35% (9.47 mV)
      - 2.5%
    * - One point a bump
-     - 1.47% (10.3 mV)
-     - 2.09% (14.6 mV)
+     - 1.48% (10.4 mV)
+     - 2.10% (14.7 mV)
      - 2.5%
 
 These are estimates, because the SRAM power comes from the typical-only

@@ -11,85 +11,78 @@ compares those with golden values, so that a fault in the live datapath raises
 flat in ASAP7 at 1.06 GHz (943 ps) with automotive derates.
 
 **Status: not signed off.** The RTL is frozen at commit e384ed4. The last
-whole sign-off run (run record 013, `make signoff ECO=0 SIGNOFF_FLAGS=--record`
-at commit d3babbb) was made on the detailed route of the flow of commit
-d00804d, rebuilt from an empty build folder with the fixes of run record 012
-(wide leaf nets split, dummy loads beside their drivers, transitions repaired
-to 80% of their limits and hold with a 10 ps margin at global route); its
-figures are in `runs/signoff.csv`. There, 25 checks of `signoff` pass, drc,
-lvs and the static drop among them, and three stay open in `signoff/pending`:
-hold misses by 19.2 ps at SS on one input port path (scan_in[7]) and by 7.7 ps
-at FF on six endpoints, 378 pins are over the 70 ps transition limit at SS
-(the worst 33 on one weak net), and 12 clock pins exceed 45 ps at TT; setup
-passes at every corner (+9.9 ps at SS). Two own checks fail too: skew is
-106.4 ps against 80, and 261.7 um of clock trunk lie off M5 to M7, which run
-record 013 traces to runs that the detailed router lays on M4 beneath their
-M6 guides. Commit 11c0ffa changes the clock-tree stage (wide gated leaf nets
-that carry a dummy load are split too, the cause found for the worst clock
-transitions). Its global route lost setup to -93.2 ps at SS in the
-legalization after the repair (run record 014), so it was not taken to
-sign-off; commit f3458fd changes the global-route stage again (the
-constraints read again over the wires, so that the port budgets count from
-the register that sign-off chooses, the cause of the hold miss on scan_in[7];
-setup repair that keeps the transition repair's buffers; 5 ps more hold
-uncertainty on SRAM clock pins during hold repair; a setup repair after
-legalization, and commit 2231f78 a hold repair after that setup repair,
-which had cost 21 ps of hold at SS). The global route of 2231f78 lost setup
-again (-42.3 ps at SS): its hold pass at FF, judging setup with FF's derates,
-put three hold buffers in series at the root of the reset from rst_n (62 ps on
-every reset path under the 943 ps bound), and commit 34b255f gives that pass a
-setup margin of the derate gap over one period (61.7 ps), not yet run to its
-end (run record 015). The route of 11c0ffa's global route, taken through a
-whole sign-off run that was not recorded, gave setup -24.4 ps at SS, hold
--17.4/-6.2 ps on scan_in[7], 34 data pins over 70 ps at SS (378 in run 013),
-3 clock pins over 45 ps at TT (12), skew 105.6 ps and 265.0 um of trunk off
-M5 to M7 (run record 015). The post-route ECO's detailed route costs a
-whole pass of the router (57.7 minutes, 711 violations after it, run record
-014), so hold is to be met before the route, and the ECO is not in the default
-`make signoff`. No release run has completed, so release 1.0 is not made.
+whole sign-off run (run record 016) is `make signoff ECO=0
+SIGNOFF_FLAGS=--record` on a clean checkout of commit e06f728 from an empty
+build folder; its figures are in `runs/signoff.csv`. Setup and hold pass in
+both modes at every corner (+12.2 ps of setup and +0.3 ps of hold at the
+worst corners), and so do drc, lvs, the static drop, the routing and the
+other checks of `signoff`. Two classes stay open in `signoff/pending`: 33
+pins are over the 70 ps data transition limit at SS (5 at TT, 4 at FF), the
+worst 82.3 ps at the output port `scan_out[7]`, and 10 clock pins exceed 45 ps
+at TT (worst 65.6 ps). The run's verdict also lists the slack class as
+failed, only because its pending row had no miss left under it; the row is
+removed, and the slack class alone on the same layout then passes (39 of 39
+items). Two own checks fail: skew is 105.8 ps against 80 (three attempts at
+the clock tree, pending with its best figure), and 255.4 um of clock trunk
+lie off M5 to M7 on 132 of 815 trunk nets, runs that the detailed router lays
+on M4 beneath their M6 guides (run record 013). So of the three conditions
+under which the block is done, the reserved M7 tracks hold, and the sign-off
+verdict and the clock-layer report do not. No release run has completed, so
+release 1.0 is not made.
 
-The detailed route took 4 h 27 min at 8 threads and 45.1 GB in run record 013.
-The router now runs with jemalloc, under which a whole route took 248.3
-minutes at 37.5 GB (run record 014, on a global route not taken to sign-off),
-under the 40 GB target; its violations lie in the logic band that the placement packs to a
-density of 0.6 while the north strip stays empty. The flow to global route
-takes 3 h 17 min (run record 012), so a closing run from an empty build folder
-takes about eight and a half hours against a target of five: open. CI
-(`.ci/run` on a clean clone of commit d59a099) passed in 17.9 minutes
-(1,074 s), within its 20-minute aim.
+From an empty build folder, `make signoff` took 4 h 14 min on this machine
+(detailed route 97.9 minutes at a peak of 37.6 GB), within the five-hour and
+40 GB targets. The router did the same work as in run record 013 (27,758
+violations after its first iteration against 27,652) in less time, so the
+gain is the machine's; the placement still packs the logic band to a density
+of 0.6 while the north strip stays empty, and a trial at 0.5 lost 51 ps of
+setup at global route (run record 016). CI (`.ci/run` on a clean clone of
+commit e06f728) passed in 18.2 minutes (1,089 s), within its 20-minute aim.
 
 ![Routed layout of the frozen RTL: twelve macros in one south row, logic above them, pins on the west, east and north edges](runs/routed.png)
 
-Signal and clock wires of the finished database (`make picture`) of the frozen
-RTL, routed with the flow of commit d00804d and finished without the ECO (run
-record 013). Supply straps are not drawn.
+Signal and clock wires of the finished database (`make picture`) of run
+record 016 (flow of commit 34b255f, `make signoff ECO=0` at e06f728 from an
+empty build folder, finished without the ECO). Supply straps are not drawn.
 
 ## Targets and measured results
 
 Figures come from the commit and run named in each row. The whole run of run
-record 013 is `signoff run signoff/ife.toml --record` on the routed frozen
-netlist of run record 013 (flow of commit d00804d), finished without the ECO,
-from `make signoff ECO=0` at commit d3babbb; its figures are in
+record 016 is `signoff run signoff/ife.toml --record` on the finished
+database of `make signoff ECO=0 SIGNOFF_FLAGS=--record`, started on a clean
+checkout of commit e06f728 with an empty build folder; its figures are in
 `runs/signoff.csv`.
 
 | Target (specification) | Measured | Where from |
 |---|---|---|
-| Frame period of a 2048x1536 frame, at most 790,000 cycles | 789,504 | bench run `test=workload`, whole run of run 013 (`make signoff ECO=0` at d3babbb, on the route of the flow of d00804d) |
-| Self-test slot, at most 4,400 cycles after the last input pixel | 4,197 (worst over all runs) | bench, whole run of run 013 (`make signoff ECO=0` at d3babbb, on the route of the flow of d00804d) |
-| Alarm within 27 cycles of the last test pixel at tap 4 | 20, the worst over sixteen sclk phases of the `alarm` run (a hand sweep of 500 phases gives 20 too) | whole run of run 013 (`make signoff ECO=0` at d3babbb, on the route of the flow of d00804d) |
-| Main clock 943 ps at SS with OCV, aging and 28 ps uncertainty | routed and extracted: setup passes at every corner in both modes (`signoff` slack, +9.9 ps at SS). Run 011: +7.7 ps. The shift mode, with the resets held by case analysis, passes setup and recovery | whole run of run 013 (`make signoff ECO=0` at d3babbb, on the route of the flow of d00804d); run 011 |
-| Hold at FF, 8 ps uncertainty | routed: -7.7 ps at FF (6 of 34,621 endpoints) and -19.2 ps at SS (1), worst on the input port path scan_in[7] into context_banks.banks[5].black_a[0]/SI; open. Run 011: -10.0 ps at FF (207), -12.6 ps at SS (70). The ECO's repair on the extracted wires of run 010 reached +2.0 ps at FF and +2.2 ps at SS with 459 buffers, but its route has not been seen to finish | whole run of run 013 (`make signoff ECO=0` at d3babbb, on the route of the flow of d00804d); run 011 |
-| Max transition 70 ps data, 45 ps clock | routed: 378 pins over 70 ps at SS, 194 at TT, 184 at FF, worst _161266_/B 197.6 ps, one of 33 pins on net29694, a BUFx5 driving 32 inputs (run 011: 502 at SS, worst 237.4 ps at a dummy load); 12 of 16,512 clock pins over 45 ps at TT, worst 86.8 ps at context_banks.banks[7].gain_b[12]; SS and FF pass (run 011: 11, 91.4 ps); open | whole run of run 013 (`make signoff ECO=0` at d3babbb, on the route of the flow of d00804d); run 011 |
-| Clock skew within 80 ps | routed, with the SPEF: 106.4 ps at SS (widest of late and early spreads, SRAMs included; `make check-skew`), open (run 010: 110.0 ps). Three attempts at the clock-tree stage (drivers for the macro band, clock gates retapped up the tree, tap buffers for them) reached 88.7 to 95.3 ps there against 95.3 without, each with clock transitions over the limit, and were not kept | whole run of run 013 (`make signoff ECO=0` at d3babbb, on the route of the flow of d00804d); attempts in run 009 |
-| SLVT at most 25% of instances | 5.6% of the routed database, 7,229 of 129,425 cells (`make check-slvt_share`) | run 013 (route of the flow of d00804d, finished without the ECO at d3babbb) |
-| Scan shift through every chain; no unknown control output after reset | 9 of 9 chains shift, 16,504 flops; 0 of 485 samples unknown in Icarus | `make check-scan_shift`, `check-xprop` on the routed database, run 013 (route of the flow of d00804d, finished without the ECO at d3babbb) |
-| 1.5:1 outline at 52% utilization | die 303.37 x 202.23 um (61,351 um2), core 299.05 x 197.91 um, 52.0% as planned (57.4% final) | floorplan of e384ed4, `doc/plan.rst`; `make check-utilization`, run 013 (route of the flow of d00804d, finished without the ECO at d3babbb) |
-| One third of the M7 tracks reserved | routed: no M7 wire, via landing or pin on a reserved track (`make check-reserved_m7`: 0 shapes, 130,501 routed nets and 54,270 supply shapes checked); the LEF abstract leaves all 1,580 reserved tracks open (`make check-lef_m7`) | run 013 (route of the flow of d00804d, finished without the ECO at d3babbb) |
-| Clock routing above the leaf buffers on M5 to M7 | routed: 261.7 um of trunk wire off M5 to M7 on 131 of 815 trunk nets besides pin access (`make check-clock_layers` fails); open (run 010: 276.9 um on 129 nets). The longest pieces are runs laid on M4 beneath their M6 guides (run 013) | run 013 (route of the flow of d00804d, finished without the ECO at d3babbb) |
-| Static drop within 2.5% per rail | VDD 0.89% (6.22 mV), VSS 1.35% (9.46 mV) with points over each pad, at 116.4 mW; 1.48% and 2.09% with one point a bump; passes (run 008, old grid: VSS 2.91%) | whole run of run 013 (`make signoff ECO=0` at d3babbb, on the route of the flow of d00804d) |
-| Planned size about 50,000 cells, BANDS 2 to 8 | 100,792 cells at BANDS=2 on this machine's Yosys 0.69 (101,134 at the freeze; first synthesis 106,207 at 2, 112,694 at 4, 125,180 at 8) | synthesis of e384ed4, runs 001 and 008 |
-| Bench coverage 90% of lines and branches | 98.9% lines, 98.1% branches | whole run of run 011 (`make signoff ECO=0` at 69d52ce); passes again in whole run of run 013 (`make signoff ECO=0` at d3babbb, on the route of the flow of d00804d) |
-| Mutants 85% of 30, 70% of 20 in control logic | 28 of 30, 20 of 20 | whole run of run 011 (`make signoff ECO=0` at 69d52ce); passes again in whole run of run 013 (`make signoff ECO=0` at d3babbb, on the route of the flow of d00804d) |
+| Frame period of a 2048x1536 frame, at most 790,000 cycles | 789,504 | bench run `test=workload`, whole run of run 016 (`make signoff ECO=0` at e06f728 from an empty build folder) |
+| Self-test slot, at most 4,400 cycles after the last input pixel | 4,197 (worst over all runs) | bench, whole run of run 016 (`make signoff ECO=0` at e06f728 from an empty build folder) |
+| Alarm within 27 cycles of the last test pixel at tap 4 | 20, the worst over sixteen sclk phases of the `alarm` run (a hand sweep of 500 phases gives 20 too) | whole run of run 016 (`make signoff ECO=0` at e06f728 from an empty build folder) |
+| Main clock 943 ps at SS with OCV, aging and 28 ps uncertainty | routed and extracted: setup passes at every corner in both modes, +12.2 ps at SS on noise_filter.window.window_pixels[197] to noise_filter.pixel[1].kernel.weight1[19]; the shift mode, with the resets held by case analysis, passes setup and recovery (+595.2 ps at SS) | whole run of run 016 (`make signoff ECO=0` at e06f728 from an empty build folder) |
+| Hold at FF, 8 ps uncertainty | routed and extracted: passes at every corner in both modes, +0.3 ps at FF (misr[2].bank.beat_data[55] to misr[2].bank.pending[0]) and +4.6 ps at SS. Run 013: -7.7 ps at FF and -19.2 ps at SS on scan_in[7] | whole run of run 016 (`make signoff ECO=0` at e06f728 from an empty build folder) |
+| Max transition 70 ps data, 45 ps clock | routed: 33 pins over 70 ps at SS, 5 at TT, 4 at FF, worst 82.3 ps at the port scan_out[7], then 72.9 to 76.2 ps at the eight branch buffers below one clock gate of compare.golden_tap[0]; 10 of 16,512 clock pins over 45 ps at TT, worst 65.6 ps at context_banks.banks[1].gain_b[23]; open (run 013: 378 data pins, 12 clock pins) | whole run of run 016 (`make signoff ECO=0` at e06f728 from an empty build folder) |
+| Clock skew within 80 ps | routed, with the SPEF: 105.8 ps at SS (widest of late and early spreads, SRAMs included; `make check-skew`), open (run 013: 106.4 ps). Three attempts at the clock-tree stage reached 88.7 to 95.3 ps there and were not kept (run 009); a placement at density 0.5 gave 78.5 ps at the clock tree but lost 51 ps of setup (run 016) | whole run of run 016 (`make signoff ECO=0` at e06f728 from an empty build folder); attempts in runs 009 and 016 |
+| SLVT at most 25% of instances | 5.6%, 7,328 of 130,093 cells (`make check-slvt_share`) | run 016 (finished database of `make signoff ECO=0` at e06f728) |
+| Scan shift through every chain; no unknown control output after reset | 9 of 9 chains shift, 16,504 flops; 0 of 485 samples unknown in Icarus | `make check-scan_shift`, `check-xprop` on run 016 (finished database of `make signoff ECO=0` at e06f728) |
+| 1.5:1 outline at 52% utilization | die 303.37 x 202.23 um (61,351 um2), core 299.05 x 197.91 um, 52.0% as planned (57.5% final) | floorplan of e384ed4, `doc/plan.rst`; `make check-utilization` on run 016 (finished database of `make signoff ECO=0` at e06f728) |
+| One third of the M7 tracks reserved | routed: no M7 wire, via landing or pin on a reserved track (`make check-reserved_m7`: 0 shapes, 131,169 routed nets and 54,270 supply shapes checked); the LEF abstract leaves all 1,580 reserved tracks open (`make check-lef_m7`) | run 016 (finished database of `make signoff ECO=0` at e06f728); excerpts in `runs/016-reports.rst` |
+| Clock routing above the leaf buffers on M5 to M7 | routed: 255.4 um of trunk wire off M5 to M7 on 132 of 815 trunk nets besides pin access (`make check-clock_layers` fails); open (run 013: 261.7 um). The longest pieces are runs laid on M4 beneath their M6 guides (run 013) | run 016 (finished database of `make signoff ECO=0` at e06f728); excerpts in `runs/016-reports.rst` |
+| Static drop within 2.5% per rail | VDD 0.89% (6.22 mV), VSS 1.35% (9.47 mV) with points over each pad, at 116.5 mW; 1.48% and 2.10% with one point a bump; passes (run 008, old grid: VSS 2.91%). SRAM power is the specification's figure, so these are estimates | whole run of run 016 (`make signoff ECO=0` at e06f728 from an empty build folder) |
+| Planned size about 50,000 cells, BANDS 2 to 8 | 100,780 cells at BANDS=2 on this machine's Yosys 0.69 (101,134 at the freeze; first synthesis 106,207 at 2, 112,694 at 4, 125,180 at 8) | synthesis in whole run of run 016 (`make signoff ECO=0` at e06f728 from an empty build folder); runs 001 and 008 |
+| Bench coverage 90% of lines and branches | 98.9% lines, 98.1% branches | whole run of run 011 (`make signoff ECO=0` at 69d52ce); passes again in whole run of run 016 (`make signoff ECO=0` at e06f728 from an empty build folder) |
+| Mutants 85% of 30, 70% of 20 in control logic | 28 of 30, 20 of 20 | whole run of run 011 (`make signoff ECO=0` at 69d52ce); passes again in whole run of run 016 (`make signoff ECO=0` at e06f728 from an empty build folder) |
+| `make signoff` from an empty build within 5 hours, detailed route under 40 GB | 4 h 14 min, detailed route 97.9 min at 37.6 GB; the router did run 013's work faster on this machine (27,758 violations after its first pass against 27,652) | whole run of run 016 (`make signoff ECO=0` at e06f728 from an empty build folder) |
+
+Worst paths of the same run, per mode and corner:
+
+| Mode, corner | Setup | Hold |
+|---|---|---|
+| func SS | +12.2 ps, noise_filter.window.window_pixels[197] to noise_filter.pixel[1].kernel.weight1[19] | +4.6 ps, context_banks.banks[10].black_b[18] to context_banks.banks[5].gain_a[7] |
+| func TT | +190.2 ps, main_reset.stage2_n to the port pix_in_ready | +13.1 ps, context_banks.banks[7].black_a[15] to context_banks.banks[1].black_b[19] |
+| func FF | +250.1 ps, the port pix_out_ready to output_stage.pix_out_data[41] | +0.3 ps, misr[2].bank.beat_data[55] to misr[2].bank.pending[0] |
+| shift SS | +595.2 ps, compare.response_data[25] to safety_port.sfy_rsp_data[25] | +4.6 ps, as func SS |
+| shift TT | +716.9 ps, the same path | +13.1 ps, as func TT |
+| shift FF | +771.3 ps, safety_port.status_ctx[0] to compare.reply_base[7] | +0.3 ps, as func FF |
 
 The design is flat, so no flat timing across a hierarchy applies. Open items
 are listed in `signoff/pending`.
@@ -108,10 +101,9 @@ are listed in `signoff/pending`.
 | Automotive technology set-up | `flow/tech/derive_automotive.tcl` | writes `flow/tech/automotive.tcl` from the installed kit |
 | Integration notes | `doc/integration.rst` | placement grid, supplies, clocks, resets, scan, views |
 
-None of the built views is committed. The integration tables and the report
-excerpts (`runs/010-reports.rst`) come from the finished database of run
-record 010, and the drop figures in the integration notes from the whole run
-on it (run record 011).
+None of the built views is committed. The integration tables, the report
+excerpts (`runs/016-reports.rst`) and the drop figures in the integration notes
+come from the finished database and whole run of run record 016.
 
 ## RTL freeze
 
@@ -154,9 +146,8 @@ It checks the automotive set-up against the installed kit, then runs
 synthesis and the flow through placement (stopping on an unconstrained
 endpoint, an unmatched constraint, an illegal macro or an unconnected supply),
 `signoff run --early` on the placed database, and the floorplan and scan check.
-On a clean clone of commit 2fb48ac with an empty HOME it passed in 27.5 minutes
-on this machine while the global-route stage ran beside it (run record 012;
-21 minutes in run record 010), against a 20-minute aim.
+On a clean clone of commit e06f728 with an empty HOME it passed in 18.2
+minutes (1,089 s) on this machine, within its 20-minute aim.
 
 The flow's stages are `make synth`, `floorplan`, `pdn`, `scan`, `place`, `cts`,
 `groute` (global route and repair on its parasitics), `route` (detailed route),
@@ -176,10 +167,10 @@ bench's scripts.
 `make signoff` builds the layout, then runs the whole sign-off run, the drop
 with one source point a bump and the own checks on the finished database side
 by side. From an empty build folder on this machine (15 cores, 47 GB, eight
-threads a stage), `make route` took 5 h 15 min, most of it the detailed route
-(3 h 15 min, 44.5 GB), and in series the sign-off part took 94 minutes after
-the layout (run record 008). At 14 threads (`ROUTE_THREADS=14`) the detailed
-route took 3 h 35 min and went into swap at 47.8 GB (run record 010), so the
-default stays at 8. The ECO stage has not been seen to finish on this block
-(run record 009), so `make signoff` finishes the routed database without it
-unless `ECO=1` is given.
+threads a stage and for the router) it took 4 h 14 min in run record 016: 80
+minutes of global route and repair, 97.9 minutes of detailed route at a peak
+of 37.6 GB, and 37 minutes of sign-off after the layout. At 14 threads
+(`ROUTE_THREADS=14`) the detailed route went into swap at 47.8 GB (run record
+010), so the default stays at 8. The ECO stage's detailed route has not been
+seen to finish on this block (run records 009 and 014), so `make signoff`
+finishes the routed database without it unless `ECO=1` is given.
