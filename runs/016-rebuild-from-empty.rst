@@ -228,10 +228,31 @@ and violations are not known, and the setting stays at 0.6.
 What was not done
 -----------------
 
-- No post-route ECO was run (ECO=0). The 33 data pins and 10 clock pins over
-  their limits were not repaired; the worst data pins are the output port
-  ``scan_out[7]`` and the inputs of the eight branch buffers below one clock
-  gate of ``compare.golden_tap[0]``.
+- The recorded run has no post-route ECO (ECO=0). The 33 data pins and 10
+  clock pins over their limits were not repaired. The worst data pin is the
+  output port ``scan_out[7]``, whose output buffer ``place33025`` (BUFx5) stands
+  at (285.8, 176.3) um, about 78 um of Manhattan distance from the port at
+  (303.2, 115.3) um; next come the inputs of the eight branch buffers below one
+  clock gate of ``compare.golden_tap[0]``.
+- A repair of those nets in the ECO stage was tried after the run (the ECO's
+  script with ``repair_design`` after its hold repair, ``make signoff ECO=1``,
+  not committed). It stopped at the repair::
+
+      Timing after detailed route: setup WNS 12.2 ps, TNS 0.0 ps at SS, hold WNS -12.5 ps, TNS -12.5 ps at SS, WNS -11.6 ps, TNS -11.6 ps at FF
+      [INFO RSZ-0032] Inserted 4 hold buffers.
+      ECO transitions: 33 pins over their limit before the repair
+      [ERROR RSZ-0074] Failed to build tree from global routes for pin 'place22631/Y' and net 'net22621' at grid (172995, 92625): found route to 1 pins, expected 8
+
+  ``repair_design`` builds its trees from the global routes while the stage's
+  incremental global route is open, and the routed database has no route for
+  that net. The hold figures differ from sign-off's too: the ECO's session
+  times ``rst_n`` to the port ``pix_out_valid`` (the synchronizer's clear,
+  timed against the port budget) at -12.5 ps at SS, its output budget counting
+  from ``context_banks.banks[9].gain_a[9]`` (clock at 474.1 ps), where
+  sign-off's constraints count it from ``lens_shading.row_q[9]`` and find no
+  miss. So the two still choose different budget references, and the ECO's
+  hold pass at FF has no setup margin of the kind that commit 34b255f gave the
+  global-route stage's. Both are to be fixed before the ECO is used.
 - Skew and clock layers were not worked on in this run.
 
 With the row removed, ``signoff run signoff/ife.toml --only slack`` on the same
