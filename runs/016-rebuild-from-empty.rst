@@ -253,6 +253,17 @@ What was not done
   miss. So the two still choose different budget references, and the ECO's
   hold pass at FF has no setup margin of the kind that commit 34b255f gave the
   global-route stage's. Both are to be fixed before the ECO is used.
+- The 10 clock pins over 45 ps at TT were traced afterwards, in a session of
+  their own on the finished database with the typical Liberty and its SPEF.
+  They lie on three gated leaf nets of the context banks, each driven by a
+  BUFx12 near (83, 165) um::
+
+      leaf net of banks[1].gates[4]    7 pins, 26.0 x 8.1 um,  104.1 um of wire, 2 pins over (65.6 ps)
+      leaf net of banks[10].gates[3]  12 pins, 17.9 x 8.9 um,   76.7 um of wire, 5 pins over (48.9 ps)
+      leaf net of banks[11].gates[6]   8 pins, 14.3 x 19.2 um,  63.5 um of wire, 3 pins over (46.4 ps)
+
+  The wires are two to three times the nets' extent, so the detailed router
+  detoured them in that crowded spot. Not yet fixed.
 - Skew and clock layers were not worked on in this run.
 
 With the row removed, ``signoff run signoff/ife.toml --only slack`` on the same
