@@ -37,7 +37,9 @@ violations after its first iteration against 27,652) in less time, so the
 gain is the machine's; the placement still packs the logic band to a density
 of 0.6 while the north strip stays empty, and a trial at 0.5 lost 51 ps of
 setup at global route (run record 016). CI (`.ci/run` on a clean clone of
-commit e06f728) passed in 18.2 minutes (1,089 s), within its 20-minute aim.
+commit e06f728) passed in 18.2 minutes (1,089 s), and on a clean clone of
+commit 158bd20 with an empty HOME in 8.2 minutes (494 s) on the machine of
+run record 016, within its 20-minute aim.
 
 ![Routed layout of the frozen RTL: twelve macros in one south row, logic above them, pins on the west, east and north edges](runs/routed.png)
 
@@ -146,8 +148,9 @@ It checks the automotive set-up against the installed kit, then runs
 synthesis and the flow through placement (stopping on an unconstrained
 endpoint, an unmatched constraint, an illegal macro or an unconnected supply),
 `signoff run --early` on the placed database, and the floorplan and scan check.
-On a clean clone of commit e06f728 with an empty HOME it passed in 18.2
-minutes (1,089 s) on this machine, within its 20-minute aim.
+On a clean clone of commit 158bd20 with an empty HOME it passed in 8.2
+minutes (494 s) on this machine, within its 20-minute aim (18.2 minutes for
+commit e06f728 on an earlier machine of the same kind).
 
 The flow's stages are `make synth`, `floorplan`, `pdn`, `scan`, `place`, `cts`,
 `groute` (global route and repair on its parasitics), `route` (detailed route),
