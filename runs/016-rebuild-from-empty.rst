@@ -249,10 +249,15 @@ What was not done
   times ``rst_n`` to the port ``pix_out_valid`` (the synchronizer's clear,
   timed against the port budget) at -12.5 ps at SS, its output budget counting
   from ``context_banks.banks[9].gain_a[9]`` (clock at 474.1 ps), where
-  sign-off's constraints count it from ``lens_shading.row_q[9]`` and find no
-  miss. So the two still choose different budget references, and the ECO's
-  hold pass at FF has no setup margin of the kind that commit 34b255f gave the
-  global-route stage's. Both are to be fixed before the ECO is used.
+  sign-off's constraints count it from ``lens_shading.row_q[9]`` and sign-off
+  reports no hold miss. A session of its own with the slow corner alone, read
+  as the ECO reads (the routed database, the ECO's SPEF, the constraints read
+  again, the envelope's derates), chose ``lens_shading.row_q[9]`` as sign-off
+  does, so loading two corners moves the reference; but it still read -13.8
+  ps on that path. The rest of the gap to sign-off was not found. The ECO's
+  hold pass at FF also has no setup margin of the kind that commit 34b255f
+  gave the global-route stage's. These are to be settled before the ECO is
+  used.
 - The 10 clock pins over 45 ps at TT were traced afterwards, in a session of
   their own on the finished database with the typical Liberty and its SPEF.
   They lie on three gated leaf nets of the context banks, each driven by a
