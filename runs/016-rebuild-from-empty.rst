@@ -233,7 +233,10 @@ What was not done
   output port ``scan_out[7]``, whose output buffer ``place33025`` (BUFx5) stands
   at (285.8, 176.3) um, about 78 um of Manhattan distance from the port at
   (303.2, 115.3) um; next come the inputs of the eight branch buffers below one
-  clock gate of ``compare.golden_tap[0]``.
+  clock gate of ``compare.golden_tap[0]``. That driver is a repair's buffer,
+  not the port buffer that placement put in, and 20 of the 110 output ports
+  have their driver more than 20 um away (``scan_out[6]`` 52.8 um,
+  ``pix_out_sof`` 39.6 um), so the port buffers are not held at their ports.
 - A repair of those nets in the ECO stage was tried after the run (the ECO's
   script with ``repair_design`` after its hold repair, ``make signoff ECO=1``,
   not committed). It stopped at the repair::
