@@ -246,9 +246,10 @@ What was not done
       ECO transitions: 33 pins over their limit before the repair
       [ERROR RSZ-0074] Failed to build tree from global routes for pin 'place22631/Y' and net 'net22621' at grid (172995, 92625): found route to 1 pins, expected 8
 
-  ``repair_design`` builds its trees from the global routes while the stage's
-  incremental global route is open, and the routed database has no route for
-  that net. The hold figures differ from sign-off's too: the ECO's session
+  ``repair_design`` builds the net's tree from global routes and finds a route
+  to one of its eight pins. The same script without the incremental global
+  route, run in a session of its own, stopped on the same net, so the open
+  incremental route is not the cause; it was not found. The hold figures differ from sign-off's too: the ECO's session
   times ``rst_n`` to the port ``pix_out_valid`` (the synchronizer's clear,
   timed against the port budget) at -12.5 ps at SS, its output budget counting
   from ``context_banks.banks[9].gain_a[9]`` (clock at 474.1 ps), where
