@@ -58,10 +58,94 @@ proc report_timing_summary {label} {
 report_timing_summary "after detailed route"
 
 # Transitions
-# No slew repair here. On the routed database of run record 010, repair_design with a 10% margin
-# on these wires cleared 506 of the 514 pins over their limit but took setup at SS from +7.7 ps to
-# -62.5 ps with estimates on its new nets (-38.3 ps with the wire-load model), so transitions are
-# left to the stages before routing, and this stage counts them.
+# The pins over their limit on the extracted wires are repaired here, before the hold repair, so
+# that hold buffers go on the repaired nets. Run record 016 left 33 pins over 70 ps at SS after
+# routing: an output port 78 um from its driver, the eight branch buffers below one clock gate
+# (their net, 34 um across, routed 97 um long) and 24 data pins within 5.5 ps of the limit.
+# repair_design builds each net's tree from the global router's routes unless the parasitics
+# source is placement, and this session has no such routes for the routed nets: it stopped on
+# RSZ-0074 (a tree that reaches one of its net's eight pins). From Steiner trees, it repairs the
+# nets on their extracted wires; the nets it changes get placement estimates. The repair ahead of
+# it, on run 010's route, met 506 of 514 pins at a cost of 38 to 63 ps of setup, so setup is
+# reported after each step. The timer reports each pin at its worst corner.
+proc slew_violators {} {
+  tee -quiet -variable text {report_check_types -max_slew -violators}
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^\s*(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+) \(VIOLATED\)} $line -> pin limit slew]} {
+      lappend pins [list $pin $limit $slew]
+    } elseif {[string match *VIOLATED* $line]} {
+      error "ECO transitions: unread line '$line'"
+    }
+  }
+  if {[llength $pins] != [sta::max_slew_violation_count]} {
+    error "ECO transitions: read [llength $pins] pins over their limit, the timer counts\
+      [sta::max_slew_violation_count]"
+  }
+  return $pins
+}
+puts "ECO transitions: [llength [slew_violators]] pins over their limit after detailed route"
+est::set_parasitics_src placement
+
+# Output ports
+# A port over its limit gets a buffer at the port, and the net from its old driver, now inside
+# the block, is left to repair_design. On run 016's route scan_out[7] was driven by a repair's
+# BUFx5 78 um away, and repair_design alone left it at 82.3 ps.
+set port_buffer BUFx4f_ASAP7_75t_L
+set port_buffers 0
+foreach entry [slew_violators] {
+  set port [get_ports -quiet [lindex $entry 0]]
+  if {![llength $port] || [get_property $port direction] ne "output"} continue
+  set bterm [$block findBTerm [get_full_name $port]]
+  set box [$bterm getBBox]
+  set dbu [$block getDbUnitsPerMicron]
+  insert_buffer -load_pins $port -buffer_cell $port_buffer \
+    -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
+    -buffer_name eco_port
+  incr port_buffers
+}
+puts "ECO transitions: $port_buffers output ports buffered at the port"
+
+repair_design -verbose
+report_timing_summary "after the transition repair, new nets with placement estimates"
+
+# Clock nets
+# repair_design leaves clock nets alone. A clock net whose input pins other than register and
+# SRAM clocks are over their limit gets the next stronger driver, as the clock-tree stage's
+# strengthening does, up to three steps: on run 016's route, the eight branch buffers below
+# compare.golden_tap[0].golden_pair[0] reached 72.9 to 76.2 ps at SS from one BUFx12.
+set stronger {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12_ASAP7_75t_L
+  BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+  BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set strengthened [dict create]
+foreach round {1 2 3} {
+  set resized [dict create]
+  foreach entry [slew_violators] {
+    set pin [get_pins -quiet [lindex $entry 0]]
+    if {![llength $pin] || [get_property $pin direction] ne "input"} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    set load [$iterm getInst]
+    if {[string match {*DF[FH]*} [[$load getMaster] getName]] || [[$load getMaster] isBlock]} continue
+    set net [$iterm getNet]
+    if {[$net getSigType] ne "CLOCK" || [set driver [$net getFirstOutput]] eq "NULL"} continue
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[dict exists $resized $inst] || ![dict exists $stronger $master]} continue
+    $inst swapMaster [[ord::get_db] findMaster [dict get $stronger $master]]
+    dict set strengthened $inst 1
+    dict set resized $inst 1
+    puts "ECO transitions: [$inst getName] from $master to [dict get $stronger $master] for [lindex $entry 0]\
+      at [lindex $entry 2] ps"
+  }
+  if {![dict size $resized]} break
+}
+puts "ECO transitions: [dict size $strengthened] clock drivers made stronger"
+set left [slew_violators]
+puts "ECO transitions: [llength $left] pins over their limit after the repair, new nets with placement estimates"
+foreach entry $left {
+  puts "  [lindex $entry 0] [lindex $entry 2] ps (limit [lindex $entry 1])"
+}
+report_timing_summary "after the clock drivers, new nets with placement estimates"
 set_false_path -setup -from [get_ports scan_en]
 
 # Hold repair
@@ -72,10 +156,17 @@ set_false_path -setup -from [get_ports scan_en]
 # second pass under it would also buffer FF endpoints that pass. The second pass is therefore
 # kept to the endpoints that miss at SS: the others that the envelope flags at FF are left out of
 # it by a false hold path, removed again after the pass. Setup keeps its own slack, since
-# repair_timing does not trade setup for hold.
+# repair_timing does not trade setup for hold; but under FF's derates the timer judges setup at SS
+# with FF's late cell derate, so the pass at FF keeps the setup margin that the global-route stage
+# keeps for the same reason. Without it, on run 016's route, the pass at FF put two hold buffers
+# at the root of the reset from rst_n for the path to pix_out_valid (read here at -12.5 ps at SS,
+# where sign-off reports no hold miss), and every reset path into the registers under the 943 ps
+# bound read -24.0 ps at SS after the repair.
 set hold_margin 2
+set ff_setup_margin [expr {[get_property [get_clocks clk] period] * (1.0 -
+  [dict get $::automotive::derates FF cell_late] / [dict get $::automotive::derates envelope cell_late])}]
 apply_derates FF
-repair_timing -hold -hold_margin $hold_margin -verbose
+repair_timing -hold -hold_margin $hold_margin -setup_margin $ff_setup_margin -verbose
 apply_derates envelope
 set at_ss [hold_endpoints SS $hold_margin]
 set left_out {}
