@@ -93,9 +93,10 @@ cts_reads = build/place/ife.odb
 groute_reads = build/cts/ife.odb flow/scripts/clock_nets.tcl
 route_reads = build/groute/ife.odb flow/scripts/clock_nets.tcl
 eco_reads = build/route/ife.odb flow/scripts/extract.tcl flow/scripts/eco_route.tcl
-# ECO=1 puts the post-route ECO between routing and finishing. On this block its detailed route
-# has not yet been seen to finish, so by default the routed database is finished as it is.
-ECO ?= 0
+# The post-route ECO runs between routing and finishing: transition and hold repair on the
+# extracted wires, then the incremental route (79.4 minutes in run record 017, whose first
+# attempt completed). ECO=0 finishes the routed database as it is.
+ECO ?= 1
 finish_source = $(if $(filter 0,$(ECO)),route,eco)
 finish_reads = build/$(finish_source)/ife.odb
 finish_settings = FINISH_SOURCE=$(finish_source)

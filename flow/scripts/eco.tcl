@@ -146,6 +146,72 @@ foreach entry $left {
   puts "  [lindex $entry 0] [lindex $entry 2] ps (limit [lindex $entry 1])"
 }
 report_timing_summary "after the clock drivers, new nets with placement estimates"
+
+# Nets to be routed again, timed with estimates
+# A net whose cells this stage changed is routed again, so it is timed with a placement estimate,
+# not with its old extracted wire. repair_design and the hold repair estimate the nets that they
+# change, but a driver swapped in the database keeps its net's extracted wire in the timer. In run
+# record 017 the net below compare.golden_tap[0].golden_pair[0]'s clock gate, timed on its old
+# 97.2 um detour, was rerouted at 49.8 um, its registers' clock came 15 ps earlier, and three hold
+# paths from them missed by up to 1.6 ps at FF. The SPEF is read again without those nets, over
+# estimates of every net; clock nets are estimated on the trunk's layer, as they are routed.
+proc spef_without {in out names} {
+  set drop [dict create]
+  foreach name $names {
+    dict set drop $name 1
+  }
+  set indices [dict create]
+  set input [open $in]
+  set output [open $out w]
+  set section header
+  set skipping 0
+  set dropped 0
+  while {[gets $input line] >= 0} {
+    if {$section eq "header" && $line eq "*NAME_MAP"} {
+      set section map
+    } elseif {$section eq "map" && [regexp {^\*([0-9]+) (\S+)$} $line -> index name]} {
+      if {[dict exists $drop [regsub -all {\\(.)} $name {\1}]]} {
+        dict set indices "*$index" 1
+      }
+    } elseif {$section eq "map" && [string match {\**} $line]} {
+      set section body
+    }
+    if {$section eq "body" && [regexp {^\*D_NET (\S+) } $line -> index] && [dict exists $indices $index]} {
+      set skipping 1
+      incr dropped
+    }
+    if {!$skipping} {
+      puts $output $line
+    } elseif {$line eq "*END"} {
+      set skipping 0
+    }
+  }
+  close $input
+  close $output
+  if {$section ne "body" || $skipping} {
+    error "ECO: $in read to its end without its name map or the end of a net"
+  }
+  return $dropped
+}
+set changed_nets [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set changed_nets [string map {\\ {}} [$net getName]] 1
+    }
+  }
+}
+set dropped [spef_without build/eco/route.spef build/eco/unchanged.spef [dict keys $changed_nets]]
+set_wire_rc -clock -layer $::automotive::clock_wire_layer
+estimate_parasitics -placement
+read_spef -corner SS build/eco/unchanged.spef
+read_spef -corner FF build/eco/unchanged.spef
+puts "ECO: [dict size $changed_nets] nets of changed cells timed with placement estimates,\
+$dropped of them left out of the SPEF"
+report_timing_summary "with the changed cells' nets estimated"
 set_false_path -setup -from [get_ports scan_en]
 
 # Hold repair
