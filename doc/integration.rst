@@ -10,9 +10,10 @@ block routes signals on M2 to M7 and leaves every third M7 track free for the
 SoC's camera fabric, and M8 and M9 carry its supply straps.
 
 The figures below come from the finished layout of the frozen RTL (commit
-e384ed4), rebuilt from an empty build folder with the flow of commit 34b255f
-and finished without the post-route ECO (run record *A rebuild from an empty
-build folder: timing met, transitions and clock layers open*). The tables of pins, clock arrivals and scan chains are
+e384ed4): the route of run record *A rebuild from an empty build folder:
+timing met, transitions and clock layers open* (flow of commit 34b255f),
+taken through the post-route ECO of commit f700ca3 and finished (run 018 of
+run record *The post-route ECO repairs transitions*). The tables of pins, clock arrivals and scan chains are
 generated from that layout and kept in *Bluethroat-IFE integration tables*,
 and ``make integration-tables`` writes them again from a newer one. The block
 is not yet signed off, and the README lists what is still open. Figures that
@@ -123,7 +124,7 @@ Port budgets
 
 Each budget is the part of the clock period that belongs to the chip, on the
 chip's side of the pin. It counts from the block's budget reference, which is
-the mean of the registers' early and late clock arrivals (527.0 ps at SS for
+the mean of the registers' early and late clock arrivals (527.7 ps at SS for
 ``clk``, tabled under Clocks below). The minimum delay is 0 in both directions,
 so an input must not change before the reference edge, and an output can
 change right after it.
@@ -181,7 +182,7 @@ by case analysis and time no path from them.
 
 The sign-off limits hold the constraints to these budgets and require the
 registers on port paths to lie within 5% of the clock period of the mean
-arrival, 47.2 ps for ``clk``. The layout meets this with 43.7 ps at SS.
+arrival, 47.2 ps for ``clk``. The layout meets this with 44.0 ps at SS.
 
 
 Clocks
@@ -236,10 +237,10 @@ when pipe 1 is placed 247.746 um above pipe 0 at the same x, which leaves a
 channel of 45.516 um. An instance that sees its bumps elsewhere needs its
 drop computed again with those positions.
 
-The block's own drop, from the whole sign-off run of the layout of run record
-*A rebuild from an empty build folder: timing met, transitions and clock
-layers open* (``make signoff ECO=0 SIGNOFF_FLAGS=--record`` at commit e06f728),
-at 116.5 mW on the workload at TT:
+The block's own drop, from the whole sign-off run of run 018 of run record
+*The post-route ECO repairs transitions* (``make signoff
+SIGNOFF_FLAGS=--record`` at commit f700ca3), at 116.5 mW on the workload at
+TT:
 
 .. list-table::
    :header-rows: 1

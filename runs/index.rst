@@ -335,3 +335,19 @@ from the commit named in the record.
      - none
      - n/a
      - skew 78.5 ps at the clock tree (94.8 at 0.6); HPWL +4.9%; not kept
+   * - ``017-eco-transitions``: run 017, ``make signoff ECO=1`` at 23c23cd on the route of run 016
+     - whole signoff run, recorded, own checks
+     - +11.6 (SS, extracted)
+     - 0
+     - -1.6 at FF (3 endpoints), +1.1 at SS
+     - none (global route)
+     - 0 (ECO route 79.4 min, 1,005 after its first pass)
+     - 57.5% final; 0 data pins over 70 ps, 10 clock pins over 45 ps at TT, skew 105.8 ps, 313.6 um of trunk off M5 to M7; ECO timed a swapped clock driver's net on its old wire
+   * - ``017-eco-transitions``: run 018, ``make signoff`` at f700ca3 on the route of run 016
+     - whole signoff run, recorded, own checks
+     - +11.6 (SS, extracted)
+     - 0
+     - +4.8 at SS, +1.8 at FF
+     - none (global route)
+     - 0 (ECO route 79.2 min, 1,035 after its first pass)
+     - 57.5% final; SIGNOFF OPEN (clocks only); 0 data pins over 70 ps, 10 clock pins over 45 ps at TT, skew 105.8 ps, 317.2 um of trunk off M5 to M7

@@ -10,81 +10,82 @@ compares those with golden values, so that a fault in the live datapath raises
 `sfy_alarm` on the safety island's clock within a fixed slot. The block is built
 flat in ASAP7 at 1.06 GHz (943 ps) with automotive derates.
 
-**Status: not signed off.** The RTL is frozen at commit e384ed4. The last
-whole sign-off run (run record 016) is `make signoff ECO=0
-SIGNOFF_FLAGS=--record` on a clean checkout of commit e06f728 from an empty
-build folder; its figures are in `runs/signoff.csv`. Setup and hold pass in
-both modes at every corner (+12.2 ps of setup and +0.3 ps of hold at the
-worst corners), and so do drc, lvs, the static drop, the routing and the
-other checks of `signoff`. Two classes stay open in `signoff/pending`: 33
-pins are over the 70 ps data transition limit at SS (5 at TT, 4 at FF), the
-worst 82.3 ps at the output port `scan_out[7]`, and 10 clock pins exceed 45 ps
-at TT (worst 65.6 ps). The run's verdict also lists the slack class as
-failed, only because its pending row had no miss left under it; the row is
-removed, and the slack class alone on the same layout then passes (39 of 39
-items). Two own checks fail: skew is 105.8 ps against 80 (three attempts at
-the clock tree, pending with its best figure), and 255.4 um of clock trunk
-lie off M5 to M7 on 132 of 815 trunk nets, runs that the detailed router lays
-on M4 beneath their M6 guides (run record 013). So of the three conditions
-under which the block is done, the reserved M7 tracks hold, and the sign-off
-verdict and the clock-layer report do not. No release run has completed, so
-release 1.0 is not made.
+**Status: not signed off. Release 1.0 is not made.** The RTL is frozen at
+commit e384ed4. The last whole sign-off run (run record 017, run 018) is
+`make signoff SIGNOFF_FLAGS=--record` at commit f700ca3, with the post-route
+ECO now part of the default flow, on the build folder of run record 016,
+whose stages through the detailed route were reused unchanged (run 016 is
+`make signoff ECO=0` on a clean checkout of commit e06f728 from an empty build
+folder); its figures are in `runs/signoff.csv`. Setup and hold pass in both modes at every corner (+11.6 ps of setup at SS, +1.8 ps of hold at FF). The ECO
+repairs transitions on the extracted wires: no data pin is over 70 ps at any corner (run 016 without the ECO: 33 at SS). Drc, lvs,
+the static drop, the routing and the other checks of `signoff` pass. Open in
+`signoff/pending`: 10 clock pins over 45 ps at TT (63.4 ps worst), on three
+gated leaf nets of the context banks whose global-route guides detour where
+M2 to M4 are full. Two own checks fail: skew is 105.8 ps against 80 (three
+attempts at the clock tree), and 317.2 um (158 of 815 trunk nets) of clock trunk lie off M5 to M7,
+runs that the detailed router lays on M4 beneath their M6 guides (run record
+013). So of the three conditions under which the block is done, the reserved
+M7 tracks hold, and the sign-off verdict and the clock-layer report do not.
+The release run was not made: the last whole run ended too late in its
+session to be followed by one.
 
-From an empty build folder, `make signoff` took 4 h 14 min on this machine
-(detailed route 97.9 minutes at a peak of 37.6 GB), within the five-hour and
-40 GB targets. The router did the same work as in run record 013 (27,758
-violations after its first iteration against 27,652) in less time, so the
-gain is the machine's; the placement still packs the logic band to a density
-of 0.6 while the north strip stays empty, and a trial at 0.5 lost 51 ps of
-setup at global route (run record 016). CI (`.ci/run` on a clean clone of
-commit e06f728) passed in 18.2 minutes (1,089 s), and on a clean clone of
-commit 158bd20 with an empty HOME in 8.2 minutes (494 s) on the machine of
-run record 016, within its 20-minute aim.
+From an empty build folder, `make signoff ECO=0` took 4 h 14 min on this
+machine in run record 016 (detailed route 97.9 minutes at a peak of 37.6 GB),
+within the five-hour and 40 GB targets; the ECO stage adds 87 minutes (its
+route 79.2 minutes at a peak of 37.3 GB, run 018), so the default `make signoff` from an empty build,
+not yet timed as a whole, is estimated at about five and a half hours. The
+placement still packs the logic band to a density of 0.6 while the north
+strip stays empty, and a trial at 0.5 lost 51 ps of setup at global route
+(run record 016). CI (`.ci/run`) on a clean clone of commit 158bd20 with an
+empty HOME passed in 8.2 minutes (494 s) on this machine, within its 20-minute
+aim.
 
 ![Routed layout of the frozen RTL: twelve macros in one south row, logic above them, pins on the west, east and north edges](runs/routed.png)
 
-Signal and clock wires of the finished database (`make picture`) of run
-record 016 (flow of commit 34b255f, `make signoff ECO=0` at e06f728 from an
-empty build folder, finished without the ECO). Supply straps are not drawn.
+Signal and clock wires of the finished database (`make picture`) of run 018
+(run record 017: the route of run record 016, flow of commit 34b255f, taken
+through the post-route ECO of commit f700ca3). Supply straps are not drawn.
 
 ## Targets and measured results
 
-Figures come from the commit and run named in each row. The whole run of run
-record 016 is `signoff run signoff/ife.toml --record` on the finished
-database of `make signoff ECO=0 SIGNOFF_FLAGS=--record`, started on a clean
-checkout of commit e06f728 with an empty build folder; its figures are in
+Figures come from the commit and run named in each row. Run 018 (run record
+017) is `make signoff SIGNOFF_FLAGS=--record` at commit f700ca3: the route of
+run record 016 (`make signoff ECO=0` on a clean checkout of commit e06f728
+from an empty build folder, flow of commit 34b255f), whose stages were reused
+unchanged, taken through the post-route ECO, finished, and signed off with
+`signoff run signoff/ife.toml --record`; its figures are in
 `runs/signoff.csv`.
 
 | Target (specification) | Measured | Where from |
 |---|---|---|
-| Frame period of a 2048x1536 frame, at most 790,000 cycles | 789,504 | bench run `test=workload`, whole run of run 016 (`make signoff ECO=0` at e06f728 from an empty build folder) |
-| Self-test slot, at most 4,400 cycles after the last input pixel | 4,197 (worst over all runs) | bench, whole run of run 016 (`make signoff ECO=0` at e06f728 from an empty build folder) |
-| Alarm within 27 cycles of the last test pixel at tap 4 | 20, the worst over sixteen sclk phases of the `alarm` run (a hand sweep of 500 phases gives 20 too) | whole run of run 016 (`make signoff ECO=0` at e06f728 from an empty build folder) |
-| Main clock 943 ps at SS with OCV, aging and 28 ps uncertainty | routed and extracted: setup passes at every corner in both modes, +12.2 ps at SS on noise_filter.window.window_pixels[197] to noise_filter.pixel[1].kernel.weight1[19]; the shift mode, with the resets held by case analysis, passes setup and recovery (+595.2 ps at SS) | whole run of run 016 (`make signoff ECO=0` at e06f728 from an empty build folder) |
-| Hold at FF, 8 ps uncertainty | routed and extracted: passes at every corner in both modes, +0.3 ps at FF (misr[2].bank.beat_data[55] to misr[2].bank.pending[0]) and +4.6 ps at SS. Run 013: -7.7 ps at FF and -19.2 ps at SS on scan_in[7] | whole run of run 016 (`make signoff ECO=0` at e06f728 from an empty build folder) |
-| Max transition 70 ps data, 45 ps clock | routed: 33 pins over 70 ps at SS, 5 at TT, 4 at FF, worst 82.3 ps at the port scan_out[7], then 72.9 to 76.2 ps at the eight branch buffers below one clock gate of compare.golden_tap[0]; 10 of 16,512 clock pins over 45 ps at TT, worst 65.6 ps at context_banks.banks[1].gain_b[23]; open (run 013: 378 data pins, 12 clock pins) | whole run of run 016 (`make signoff ECO=0` at e06f728 from an empty build folder) |
-| Clock skew within 80 ps | routed, with the SPEF: 105.8 ps at SS (widest of late and early spreads, SRAMs included; `make check-skew`), open (run 013: 106.4 ps). Three attempts at the clock-tree stage reached 88.7 to 95.3 ps there and were not kept (run 009); a placement at density 0.5 gave 78.5 ps at the clock tree but lost 51 ps of setup (run 016) | whole run of run 016 (`make signoff ECO=0` at e06f728 from an empty build folder); attempts in runs 009 and 016 |
-| SLVT at most 25% of instances | 5.6%, 7,328 of 130,093 cells (`make check-slvt_share`) | run 016 (finished database of `make signoff ECO=0` at e06f728) |
-| Scan shift through every chain; no unknown control output after reset | 9 of 9 chains shift, 16,504 flops; 0 of 485 samples unknown in Icarus | `make check-scan_shift`, `check-xprop` on run 016 (finished database of `make signoff ECO=0` at e06f728) |
-| 1.5:1 outline at 52% utilization | die 303.37 x 202.23 um (61,351 um2), core 299.05 x 197.91 um, 52.0% as planned (57.5% final) | floorplan of e384ed4, `doc/plan.rst`; `make check-utilization` on run 016 (finished database of `make signoff ECO=0` at e06f728) |
-| One third of the M7 tracks reserved | routed: no M7 wire, via landing or pin on a reserved track (`make check-reserved_m7`: 0 shapes, 131,169 routed nets and 54,270 supply shapes checked); the LEF abstract leaves all 1,580 reserved tracks open (`make check-lef_m7`) | run 016 (finished database of `make signoff ECO=0` at e06f728); excerpts in `runs/016-reports.rst` |
-| Clock routing above the leaf buffers on M5 to M7 | routed: 255.4 um of trunk wire off M5 to M7 on 132 of 815 trunk nets besides pin access (`make check-clock_layers` fails); open (run 013: 261.7 um). The longest pieces are runs laid on M4 beneath their M6 guides (run 013) | run 016 (finished database of `make signoff ECO=0` at e06f728); excerpts in `runs/016-reports.rst` |
-| Static drop within 2.5% per rail | VDD 0.89% (6.22 mV), VSS 1.35% (9.47 mV) with points over each pad, at 116.5 mW; 1.48% and 2.10% with one point a bump; passes (run 008, old grid: VSS 2.91%). SRAM power is the specification's figure, so these are estimates | whole run of run 016 (`make signoff ECO=0` at e06f728 from an empty build folder) |
-| Planned size about 50,000 cells, BANDS 2 to 8 | 100,780 cells at BANDS=2 on this machine's Yosys 0.69 (101,134 at the freeze; first synthesis 106,207 at 2, 112,694 at 4, 125,180 at 8) | synthesis in whole run of run 016 (`make signoff ECO=0` at e06f728 from an empty build folder); runs 001 and 008 |
-| Bench coverage 90% of lines and branches | 98.9% lines, 98.1% branches | whole run of run 011 (`make signoff ECO=0` at 69d52ce); passes again in whole run of run 016 (`make signoff ECO=0` at e06f728 from an empty build folder) |
-| Mutants 85% of 30, 70% of 20 in control logic | 28 of 30, 20 of 20 | whole run of run 011 (`make signoff ECO=0` at 69d52ce); passes again in whole run of run 016 (`make signoff ECO=0` at e06f728 from an empty build folder) |
-| `make signoff` from an empty build within 5 hours, detailed route under 40 GB | 4 h 14 min, detailed route 97.9 min at 37.6 GB; the router did run 013's work faster on this machine (27,758 violations after its first pass against 27,652) | whole run of run 016 (`make signoff ECO=0` at e06f728 from an empty build folder) |
+| Frame period of a 2048x1536 frame, at most 790,000 cycles | 789,504 | bench run `test=workload`, whole run of run 018 (run record 017: `make signoff` at f700ca3 on the route of run 016) |
+| Self-test slot, at most 4,400 cycles after the last input pixel | 4,197 (worst over all runs) | bench, whole run of run 018 (run record 017: `make signoff` at f700ca3 on the route of run 016) |
+| Alarm within 27 cycles of the last test pixel at tap 4 | 20, the worst over sixteen sclk phases of the `alarm` run (a hand sweep of 500 phases gives 20 too) | whole run of run 018 (run record 017: `make signoff` at f700ca3 on the route of run 016) |
+| Main clock 943 ps at SS with OCV, aging and 28 ps uncertainty | routed and extracted: setup passes at every corner in both modes, +11.6 ps at SS on noise_filter.window.window_pixels[98] to noise_filter.pixel[2].kernel.weight1[21] (run 016: +12.2 ps); the shift mode, with the resets held by case analysis, passes setup and recovery (+595.2 ps at SS) | whole run of run 018 (run record 017: `make signoff` at f700ca3 on the route of run 016) |
+| Hold at FF, 8 ps uncertainty | routed and extracted: passes at every corner in both modes, +1.8 ps at FF (compare.reply_read_data[126] to compare.captured_write_data_q[65]) and +4.8 ps at SS (scan_in[7] to context_banks.banks[5].black_a[0]). Run 017, before the ECO timed the changed cells' nets with estimates: -1.6 ps at FF on 3 endpoints | whole run of run 018 (run record 017: `make signoff` at f700ca3 on the route of run 016) |
+| Max transition 70 ps data, 45 ps clock | routed, after the post-route ECO: no data pin over 70 ps at any corner (worst 69.7 ps at SS at wire42954/A, 65.4 ps at TT, 67.4 ps at FF); 10 of 16,512 clock pins over 45 ps at TT, worst 63.4 ps at context_banks.banks[1].gain_b[23], open (clock nets detoured by the global route's guides). Run 016 without the ECO: 33 data pins over at SS, 5 at TT, 4 at FF; run 013: 378 | whole run of run 018 (run record 017: `make signoff` at f700ca3 on the route of run 016) |
+| Clock skew within 80 ps | routed, with the SPEF: 105.8 ps at SS (widest of late and early spreads, SRAMs included; `make check-skew`), open (run 013: 106.4 ps). Three attempts at the clock-tree stage reached 88.7 to 95.3 ps there and were not kept (run 009); a placement at density 0.5 gave 78.5 ps at the clock tree but lost 51 ps of setup (run 016) | whole run of run 018 (run record 017: `make signoff` at f700ca3 on the route of run 016); attempts in runs 009 and 016 |
+| SLVT at most 25% of instances | 5.6%, 7,337 of 130,146 cells (`make check-slvt_share`) | run 018 (finished database of `make signoff` at f700ca3, route of run 016) |
+| Scan shift through every chain; no unknown control output after reset | 9 of 9 chains shift, 16,504 flops; 0 of 485 samples unknown in Icarus | `make check-scan_shift`, `check-xprop` on run 018 (finished database of `make signoff` at f700ca3, route of run 016) |
+| 1.5:1 outline at 52% utilization | die 303.37 x 202.23 um (61,351 um2), core 299.05 x 197.91 um, 52.0% as planned (57.5% final) | floorplan of e384ed4, `doc/plan.rst`; `make check-utilization` on run 018 (finished database of `make signoff` at f700ca3, route of run 016) |
+| One third of the M7 tracks reserved | routed: no M7 wire, via landing or pin on a reserved track (`make check-reserved_m7`: 0 shapes, 131,222 routed nets and 54,270 supply shapes checked); the LEF abstract leaves all 1,580 reserved tracks open (`make check-lef_m7`) | run 018 (finished database of `make signoff` at f700ca3, route of run 016); excerpts in `runs/017-reports.rst` |
+| Clock routing above the leaf buffers on M5 to M7 | routed: 317.2 um of trunk wire off M5 to M7 on 158 of 815 trunk nets besides pin access (`make check-clock_layers` fails); open (run 016 before the ECO: 255.4 um; run 013: 261.7 um). The ECO's route reworks every work unit and lays trunk runs on M4 beneath their M6 guides as the main route does (run 013) | run 018 (finished database of `make signoff` at f700ca3, route of run 016); excerpts in `runs/017-reports.rst` |
+| Static drop within 2.5% per rail | VDD 0.89% (6.22 mV), VSS 1.35% (9.47 mV) with points over each pad, at 116.5 mW; 1.48% and 2.10% with one point a bump; passes (run 008, old grid: VSS 2.91%). SRAM power is the specification's figure, so these are estimates | whole run of run 018 (run record 017: `make signoff` at f700ca3 on the route of run 016) |
+| Planned size about 50,000 cells, BANDS 2 to 8 | 100,780 cells at BANDS=2 on this machine's Yosys 0.69 (101,134 at the freeze; first synthesis 106,207 at 2, 112,694 at 4, 125,180 at 8) | synthesis in whole run of run 018 (run record 017: `make signoff` at f700ca3 on the route of run 016); runs 001 and 008 |
+| Bench coverage 90% of lines and branches | 98.9% lines, 98.1% branches | whole run of run 011 (`make signoff ECO=0` at 69d52ce); passes again in whole run of run 018 (run record 017: `make signoff` at f700ca3 on the route of run 016) |
+| Mutants 85% of 30, 70% of 20 in control logic | 28 of 30, 20 of 20 | whole run of run 011 (`make signoff ECO=0` at 69d52ce); passes again in whole run of run 018 (run record 017: `make signoff` at f700ca3 on the route of run 016) |
+| `make signoff` from an empty build within 5 hours, detailed route under 40 GB | `make signoff ECO=0` 4 h 14 min, detailed route 97.9 min at 37.6 GB (run 016); the post-route ECO, now in the default flow, adds 87 min (its route 79.2 min at 37.3 GB, run 018), so the default `make signoff` from an empty build is estimated at about 5 h 40 min, over the target, and has not been timed as a whole | whole runs of run 016 and run 018 |
 
 Worst paths of the same run, per mode and corner:
 
 | Mode, corner | Setup | Hold |
 |---|---|---|
-| func SS | +12.2 ps, noise_filter.window.window_pixels[197] to noise_filter.pixel[1].kernel.weight1[19] | +4.6 ps, context_banks.banks[10].black_b[18] to context_banks.banks[5].gain_a[7] |
-| func TT | +190.2 ps, main_reset.stage2_n to the port pix_in_ready | +13.1 ps, context_banks.banks[7].black_a[15] to context_banks.banks[1].black_b[19] |
-| func FF | +250.1 ps, the port pix_out_ready to output_stage.pix_out_data[41] | +0.3 ps, misr[2].bank.beat_data[55] to misr[2].bank.pending[0] |
-| shift SS | +595.2 ps, compare.response_data[25] to safety_port.sfy_rsp_data[25] | +4.6 ps, as func SS |
-| shift TT | +716.9 ps, the same path | +13.1 ps, as func TT |
-| shift FF | +771.3 ps, safety_port.status_ctx[0] to compare.reply_base[7] | +0.3 ps, as func FF |
+| func SS | +11.6 ps, noise_filter.window.window_pixels[98] to noise_filter.pixel[2].kernel.weight1[21] | +4.8 ps, the port scan_in[7] to context_banks.banks[5].black_a[0] |
+| func TT | +178.0 ps, main_reset.stage2_n to the port pix_out_valid | +13.3 ps, context_banks.banks[7].black_a[15] to context_banks.banks[1].black_b[19] |
+| func FF | +249.7 ps, main_reset.stage2_n to the port pix_out_valid | +1.8 ps, compare.reply_read_data[126] to compare.captured_write_data_q[65] |
+| shift SS | +595.2 ps, compare.response_data[25] to safety_port.sfy_rsp_data[25] | +4.8 ps, as func SS |
+| shift TT | +716.9 ps, the same path | +13.3 ps, as func TT |
+| shift FF | +771.3 ps, safety_port.status_ctx[0] to compare.reply_base[7] | +1.8 ps, as func FF |
 
 The design is flat, so no flat timing across a hierarchy applies. Open items
 are listed in `signoff/pending`.
@@ -104,8 +105,10 @@ are listed in `signoff/pending`.
 | Integration notes | `doc/integration.rst` | placement grid, supplies, clocks, resets, scan, views |
 
 None of the built views is committed. The integration tables, the report
-excerpts (`runs/016-reports.rst`) and the drop figures in the integration notes
-come from the finished database and whole run of run record 016.
+excerpts (`runs/017-reports.rst`) and the drop figures in the integration notes
+come from the finished database and whole run of run 018 (run record 017).
+`make handoff` was last run in full on run record 016's database; run 018's
+views were built by `make signoff` (the same `views` target).
 
 ## RTL freeze
 
@@ -154,9 +157,9 @@ commit e06f728 on an earlier machine of the same kind).
 
 The flow's stages are `make synth`, `floorplan`, `pdn`, `scan`, `place`, `cts`,
 `groute` (global route and repair on its parasitics), `route` (detailed route),
-`eco` (hold repair at FF and SS on the extracted routed database, then
-incremental routing, retried with the nets of pins that lacked an access point
-routed afresh; only with `ECO=1`), `finish` (fill, final netlist, DEF, SPEF),
+`eco` (transition and hold repair at FF and SS on the extracted routed
+database, then incremental routing, retried with the nets of pins that lacked
+an access point routed afresh; `ECO=0` leaves it out), `finish` (fill, final netlist, DEF, SPEF),
 `gds` (KLayout) and `views` (LEF, Liberty at SS, TT and FF, one session a
 corner, and SDC per mode and corner). Each stage saves `build/<stage>/ife.odb` and reruns
 only when the content of its inputs changes. `make checks` runs the project's
@@ -170,10 +173,12 @@ bench's scripts.
 `make signoff` builds the layout, then runs the whole sign-off run, the drop
 with one source point a bump and the own checks on the finished database side
 by side. From an empty build folder on this machine (15 cores, 47 GB, eight
-threads a stage and for the router) it took 4 h 14 min in run record 016: 80
-minutes of global route and repair, 97.9 minutes of detailed route at a peak
-of 37.6 GB, and 37 minutes of sign-off after the layout. At 14 threads
-(`ROUTE_THREADS=14`) the detailed route went into swap at 47.8 GB (run record
-010), so the default stays at 8. The ECO stage's detailed route has not been
-seen to finish on this block (run records 009 and 014), so `make signoff`
-finishes the routed database without it unless `ECO=1` is given.
+threads a stage and for the router) `make signoff ECO=0` took 4 h 14 min in
+run record 016: 80 minutes of global route and repair, 97.9 minutes of
+detailed route at a peak of 37.6 GB, and 37 minutes of sign-off after the
+layout. The ECO stage adds its repair and a second pass of the router over the
+whole die (87 minutes in run 018 of run record 017, 79.2 of them routing, at a
+peak of 37.3 GB), so the default `make signoff` from an empty build is estimated
+at about five and a half hours, over the five-hour target; it has not been
+timed as a whole. At 14 threads (`ROUTE_THREADS=14`) the detailed route went
+into swap at 47.8 GB (run record 010), so the default stays at 8.
