@@ -365,10 +365,12 @@ Hand-off views
 
 ``make handoff`` builds every view from the finished layout and collects them
 in one folder with a short note of their figures. From an empty build folder
-it runs the whole flow first, which took 5 h 15 min to the routed database on
-this machine (15 cores, eight threads a stage), most of it in the detailed
-route at a peak of 44.5 GB. Finishing, the GDS and the views took 7 minutes
-more.
+it runs the whole flow first: on this machine (15 cores, eight threads a
+stage) the stages to the routed database took 3 h 24 min in run record
+*A rebuild from an empty build folder: timing met, transitions and clock
+layers open* (97.9 minutes of it in the detailed route, at a peak of
+37.6 GB), the post-route ECO 87 minutes in run 018, and finishing, the GDS
+and the views 16 minutes more.
 
 .. list-table::
    :header-rows: 1

@@ -184,7 +184,8 @@ ECO's route again completed in its first attempt::
     Detailed route after the ECO: 0 violations, 79.2 min    (peak 37.3 GB)
 
 The ECO stage took 87 minutes (02:28 to 03:55), the finishing, GDS and views
-31 minutes, and the sign-off 38 minutes after the layout.
+16 minutes (to 04:11, from the files' times), and the sign-off 38 minutes
+after the layout.
 
 Sign-off of run 018 (lines shortened)::
 

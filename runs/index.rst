@@ -351,3 +351,11 @@ from the commit named in the record.
      - none (global route)
      - 0 (ECO route 79.2 min, 1,035 after its first pass)
      - 57.5% final; SIGNOFF OPEN (clocks only); 0 data pins over 70 ps, 10 clock pins over 45 ps at TT, skew 105.8 ps, 317.2 um of trunk off M5 to M7
+   * - ``018-release-1.0``: run 019, ``signoff run --release`` at 01cdfbb on the database of run 018
+     - release run; ``make handoff`` on the same database
+     - +11.6 (SS, extracted)
+     - 0
+     - +4.8 at SS, +1.8 at FF
+     - none (global route)
+     - 0
+     - SIGNOFF FAIL (clocks: 10 clock pins over 45 ps at TT, on pending, not accepted by the release); 28 checks pass; release 1.0, not signed off

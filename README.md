@@ -10,24 +10,35 @@ compares those with golden values, so that a fault in the live datapath raises
 `sfy_alarm` on the safety island's clock within a fixed slot. The block is built
 flat in ASAP7 at 1.06 GHz (943 ps) with automotive derates.
 
-**Status: not signed off. Release 1.0 is not made.** The RTL is frozen at
-commit e384ed4. The last whole sign-off run (run record 017, run 018) is
+**Status: release 1.0, not signed off.** The RTL is frozen at commit
+e384ed4. Release 1.0 is the finished database of run 018 (run record 017):
 `make signoff SIGNOFF_FLAGS=--record` at commit f700ca3, with the post-route
-ECO now part of the default flow, on the build folder of run record 016,
-whose stages through the detailed route were reused unchanged (run 016 is
+ECO part of the default flow, on the build folder of run record 016, whose
+stages through the detailed route were reused unchanged (run 016 is
 `make signoff ECO=0` on a clean checkout of commit e06f728 from an empty build
-folder); its figures are in `runs/signoff.csv`. Setup and hold pass in both modes at every corner (+11.6 ps of setup at SS, +1.8 ps of hold at FF). The ECO
-repairs transitions on the extracted wires: no data pin is over 70 ps at any corner (run 016 without the ECO: 33 at SS). Drc, lvs,
-the static drop, the routing and the other checks of `signoff` pass. Open in
-`signoff/pending`: 10 clock pins over 45 ps at TT (63.4 ps worst), on three
-gated leaf nets of the context banks whose global-route guides detour where
-M2 to M4 are full. Two own checks fail: skew is 105.8 ps against 80 (three
-attempts at the clock tree), and 317.2 um (158 of 815 trunk nets) of clock trunk lie off M5 to M7,
-runs that the detailed router lays on M4 beneath their M6 guides (run record
-013). So of the three conditions under which the block is done, the reserved
-M7 tracks hold, and the sign-off verdict and the clock-layer report do not.
-The release run was not made: the last whole run ended too late in its
-session to be followed by one.
+folder); its figures are in `runs/signoff.csv`. The release run on it (run
+019, run record 018: `signoff run signoff/ife.toml --release` at commit
+01cdfbb) gives **SIGNOFF FAIL**: 28 checks pass, and `clocks` fails, the
+one item that run 018 listed as open, since the release accepts nothing open.
+Setup and hold pass in both modes at every corner (+11.6 ps of setup at SS,
++1.8 ps of hold at FF); no data pin is over 70 ps at any corner; drc, lvs, the
+static drop, the routing and the other checks of `signoff` pass.
+
+The block is not signed off. Its misses, each in `signoff/pending` after three
+attempts, with the best figure and its cause:
+
+- Clock transitions: 10 of 16,512 clock pins over 45 ps at TT, worst 63.4 ps
+  (SS and FF pass), on three gated leaf nets of the context banks whose
+  global-route guides detour where M2 to M4 are full.
+- Skew (own check): 105.8 ps at SS against 80 ps, from the late tail behind
+  the clock gates of the context banks and MISRs.
+- Clock layers (own check): 317.2 um of trunk wire on 158 of 815 trunk nets
+  off M5 to M7, runs that the detailed router lays on M4 beneath their M6
+  guides (run record 013).
+
+So of the three conditions under which the block is done, the reserved M7
+tracks hold (in the layout and in the abstract), and the sign-off verdict and
+the clock-layer report do not.
 
 From an empty build folder, `make signoff ECO=0` took 4 h 14 min on this
 machine in run record 016 (detailed route 97.9 minutes at a peak of 37.6 GB),
@@ -107,8 +118,8 @@ are listed in `signoff/pending`.
 None of the built views is committed. The integration tables, the report
 excerpts (`runs/017-reports.rst`) and the drop figures in the integration notes
 come from the finished database and whole run of run 018 (run record 017).
-`make handoff` was last run in full on run record 016's database; run 018's
-views were built by `make signoff` (the same `views` target).
+`make handoff` was run on run 018's database at commit 01cdfbb (run record
+018): its views were current, and the abstract's M7 check passed.
 
 ## RTL freeze
 
