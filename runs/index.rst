@@ -359,3 +359,11 @@ from the commit named in the record.
      - none (global route)
      - 0
      - SIGNOFF FAIL (clocks: 10 clock pins over 45 ps at TT, on pending, not accepted by the release); 28 checks pass; release 1.0, not signed off
+   * - ``019-routability-trial``: routability-driven placement (trial)
+     - clock tree and a first global route, not repaired or routed
+     - -51.4 (SS, placement); -0.2 after the clock tree
+     - -98.4 at placement
+     - -1.4 at FF after the clock tree
+     - not judged (first global route only)
+     - n/a
+     - clock leaf detours remain in the context banks (worst 24.4 um over the pins' extent); skew 132.5 ps at the clock tree against 94.8; not kept
