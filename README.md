@@ -47,9 +47,9 @@ route 79.2 minutes at a peak of 37.3 GB, run 018), so the default `make signoff`
 not yet timed as a whole, is estimated at about five and a half hours. The
 placement still packs the logic band to a density of 0.6 while the north
 strip stays empty, and a trial at 0.5 lost 51 ps of setup at global route
-(run record 016). CI (`.ci/run`) on a clean clone of commit 158bd20 with an
-empty HOME passed in 8.2 minutes (494 s) on this machine, within its 20-minute
-aim.
+(run record 016). CI (`.ci/run`) on a clean clone of commit 539f1b2, with an
+empty HOME and no other environment than the PATH, passed in 9.7 minutes
+(579 s) on this machine while other runs shared it, within its 20-minute aim.
 
 ![Routed layout of the frozen RTL: twelve macros in one south row, logic above them, pins on the west, east and north edges](runs/routed.png)
 
@@ -162,9 +162,11 @@ It checks the automotive set-up against the installed kit, then runs
 synthesis and the flow through placement (stopping on an unconstrained
 endpoint, an unmatched constraint, an illegal macro or an unconnected supply),
 `signoff run --early` on the placed database, and the floorplan and scan check.
-On a clean clone of commit 158bd20 with an empty HOME it passed in 8.2
-minutes (494 s) on this machine, within its 20-minute aim (18.2 minutes for
-commit e06f728 on an earlier machine of the same kind).
+On a clean clone of commit 539f1b2 with an empty HOME and no other
+environment than the PATH it passed in 9.7 minutes (579 s) on this machine
+while other runs shared it, within its 20-minute aim (8.2 minutes for commit
+158bd20 alone on the machine; 18.2 minutes for commit e06f728 on an earlier
+machine of the same kind).
 
 The flow's stages are `make synth`, `floorplan`, `pdn`, `scan`, `place`, `cts`,
 `groute` (global route and repair on its parasitics), `route` (detailed route),
