@@ -367,3 +367,11 @@ from the commit named in the record.
      - not judged (first global route only)
      - n/a
      - clock leaf detours remain in the context banks (worst 24.4 um over the pins' extent); skew 132.5 ps at the clock tree against 94.8; not kept
+   * - ``019-routability-trial``: context banks' cells padded in legalization (trial)
+     - global route and repair, not routed
+     - -1.9 (SS, global-route parasitics)
+     - -3.7
+     - +10.1 at SS, -3.9 at FF
+     - none
+     - n/a
+     - skew 94.7 ps with placement estimates against 119.7 (74.3 against 94.8 at the clock tree); leaf detours remain; 930 trunk nets against 815; to be routed
