@@ -75,7 +75,7 @@ unchanged, taken through the post-route ECO, finished, and signed off with
 | Main clock 943 ps at SS with OCV, aging and 28 ps uncertainty | routed and extracted: setup passes at every corner in both modes, +11.6 ps at SS on noise_filter.window.window_pixels[98] to noise_filter.pixel[2].kernel.weight1[21] (run 016: +12.2 ps); the shift mode, with the resets held by case analysis, passes setup and recovery (+595.2 ps at SS) | whole run of run 018 (run record 017: `make signoff` at f700ca3 on the route of run 016) |
 | Hold at FF, 8 ps uncertainty | routed and extracted: passes at every corner in both modes, +1.8 ps at FF (compare.reply_read_data[126] to compare.captured_write_data_q[65]) and +4.8 ps at SS (scan_in[7] to context_banks.banks[5].black_a[0]). Run 017, before the ECO timed the changed cells' nets with estimates: -1.6 ps at FF on 3 endpoints | whole run of run 018 (run record 017: `make signoff` at f700ca3 on the route of run 016) |
 | Max transition 70 ps data, 45 ps clock | routed, after the post-route ECO: no data pin over 70 ps at any corner (worst 69.7 ps at SS at wire42954/A, 65.4 ps at TT, 67.4 ps at FF); 10 of 16,512 clock pins over 45 ps at TT, worst 63.4 ps at context_banks.banks[1].gain_b[23], open (clock nets detoured by the global route's guides). Run 016 without the ECO: 33 data pins over at SS, 5 at TT, 4 at FF; run 013: 378 | whole run of run 018 (run record 017: `make signoff` at f700ca3 on the route of run 016) |
-| Clock skew within 80 ps | routed, with the SPEF: 105.8 ps at SS (widest of late and early spreads, SRAMs included; `make check-skew`), open (run 013: 106.4 ps). Three attempts at the clock-tree stage reached 88.7 to 95.3 ps there and were not kept (run 009); a placement at density 0.5 gave 78.5 ps at the clock tree but lost 51 ps of setup (run 016) | whole run of run 018 (run record 017: `make signoff` at f700ca3 on the route of run 016); attempts in runs 009 and 016 |
+| Clock skew within 80 ps | routed, with the SPEF: 105.8 ps at SS (widest of late and early spreads, SRAMs included; `make check-skew`), open (run 013: 106.4 ps). Three attempts at the clock-tree stage reached 88.7 to 95.3 ps there and were not kept (run 009); a placement at density 0.5 gave 78.5 ps at the clock tree but lost 51 ps of setup (run 016); padding the context banks' cells gave 94.7 ps against 119.7 with placement estimates and better timing at global route, not yet routed (run record 019) | whole run of run 018 (run record 017: `make signoff` at f700ca3 on the route of run 016); attempts in runs 009 and 016 |
 | SLVT at most 25% of instances | 5.6%, 7,337 of 130,146 cells (`make check-slvt_share`) | run 018 (finished database of `make signoff` at f700ca3, route of run 016) |
 | Scan shift through every chain; no unknown control output after reset | 9 of 9 chains shift, 16,504 flops; 0 of 485 samples unknown in Icarus | `make check-scan_shift`, `check-xprop` on run 018 (finished database of `make signoff` at f700ca3, route of run 016) |
 | 1.5:1 outline at 52% utilization | die 303.37 x 202.23 um (61,351 um2), core 299.05 x 197.91 um, 52.0% as planned (57.5% final) | floorplan of e384ed4, `doc/plan.rst`; `make check-utilization` on run 018 (finished database of `make signoff` at f700ca3, route of run 016) |
