@@ -375,3 +375,11 @@ from the commit named in the record.
      - none
      - n/a
      - skew 94.7 ps with placement estimates against 119.7 (74.3 against 94.8 at the clock tree); leaf detours remain; 930 trunk nets against 815; to be routed
+   * - ``020-closing-run-from-empty``: ``make signoff`` from an empty build folder on a clean clone of 01cdfbb
+     - whole signoff run, recorded, own checks
+     - +11.6 (SS, extracted)
+     - 0
+     - +4.8 at SS, +1.8 at FF
+     - none (global route)
+     - 0 (ECO route 74.5 min)
+     - SIGNOFF OPEN (clocks only), signoff.csv equal to run 018's; skew 105.8 ps and 317.2 um of trunk off M5 to M7 fail; 6 h 03 min wall on a shared machine, peak 39.4 GB

@@ -36,6 +36,12 @@ attempts, with the best figure and its cause:
   off M5 to M7, runs that the detailed router lays on M4 beneath their M6
   guides (run record 013).
 
+The closing run (run 020, run record 020: `make signoff SIGNOFF_FLAGS=--record`
+on a clean clone of commit 01cdfbb from an empty build folder) rebuilt the
+same database: SIGNOFF OPEN on clocks alone, `runs/signoff.csv` equal to run
+018's, the same own-check figures; it took 6 h 03 min on a machine shared
+with other runs (peak 39.4 GB), over the five-hour target.
+
 So of the three conditions under which the block is done, the reserved M7
 tracks hold (in the layout and in the abstract), and the sign-off verdict and
 the clock-layer report do not.
