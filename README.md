@@ -91,7 +91,7 @@ unchanged, taken through the post-route ECO, finished, and signed off with
 | Planned size about 50,000 cells, BANDS 2 to 8 | 100,780 cells at BANDS=2 on this machine's Yosys 0.69 (101,134 at the freeze; first synthesis 106,207 at 2, 112,694 at 4, 125,180 at 8) | synthesis in whole run of run 018 (run record 017: `make signoff` at f700ca3 on the route of run 016); runs 001 and 008 |
 | Bench coverage 90% of lines and branches | 98.9% lines, 98.1% branches | whole run of run 011 (`make signoff ECO=0` at 69d52ce); passes again in whole run of run 018 (run record 017: `make signoff` at f700ca3 on the route of run 016) |
 | Mutants 85% of 30, 70% of 20 in control logic | 28 of 30, 20 of 20 | whole run of run 011 (`make signoff ECO=0` at 69d52ce); passes again in whole run of run 018 (run record 017: `make signoff` at f700ca3 on the route of run 016) |
-| `make signoff` from an empty build within 5 hours, detailed route under 40 GB | `make signoff ECO=0` 4 h 14 min, detailed route 97.9 min at 37.6 GB (run 016); the post-route ECO, now in the default flow, adds 87 min (its route 79.2 min at 37.3 GB, run 018), so the default `make signoff` from an empty build is estimated at about 5 h 40 min, over the target, and has not been timed as a whole | whole runs of run 016 and run 018 |
+| `make signoff` from an empty build within 5 hours, detailed route under 40 GB | `make signoff ECO=0` 4 h 14 min, detailed route 97.9 min at 37.6 GB (run 016); the post-route ECO, now in the default flow, adds 87 min (its route 79.2 min at 37.3 GB, run 018), so the default `make signoff` from an empty build is about 5 h 40 min alone; timed as a whole in run 020 (clean clone of 01cdfbb, empty build, machine shared with other runs): 6 h 03 min, peak 39.4 GB; over the target | whole runs of runs 016, 018 and 020 |
 
 Worst paths of the same run, per mode and corner:
 
