@@ -48,6 +48,22 @@ module ife_compare
   localparam logic [1:0] LAST_PAIR = 2'(PAIRS - 1);
   localparam logic [2:0] LAST_BAND = 3'(BANDS - 1);
 
+  // The alarm handshake outlives either reset alone, so that a mismatch found just before a
+  // main reset still reaches the safety side. Both resets together, as at power-up, clear it.
+  logic alarm_reset;
+
+  assign alarm_reset = rst & safety_reset;
+
+  // Safety reset, asserted without regard to clk, seen at one edge by the whole reply sequence
+  logic safety_reset_seen;
+
+  ife_sync safety_reset_sync (
+    .clk      (clk),
+    .rst      (rst),
+    .async_in (safety_reset),
+    .sync_out (safety_reset_seen)
+  );
+
   // Handshakes from the safety clock
   logic alarm_acknowledge_seen;
   logic status_request_seen;
@@ -55,7 +71,7 @@ module ife_compare
 
   ife_sync alarm_acknowledge_sync (
     .clk      (clk),
-    .rst      (rst),
+    .rst      (alarm_reset),
     .async_in (alarm_acknowledge),
     .sync_out (alarm_acknowledge_seen)
   );
@@ -556,7 +572,7 @@ module ife_compare
       response_request <= 1'b0;
       response_data    <= '0;
       response_last    <= 1'b0;
-    end else if (safety_reset) begin
+    end else if (safety_reset_seen) begin
       reply_state      <= REPLY_SETTLE;
       response_request <= 1'b0;
     end else begin
@@ -708,7 +724,7 @@ module ife_compare
   logic alarm_waiting;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (alarm_reset) begin
       alarm_request <= 1'b0;
       alarm_pending <= 1'b0;
       alarm_waiting <= 1'b0;

@@ -60,8 +60,12 @@ module ife_input
   logic       port_ready;
 
   // Ready falls as soon as the reset asserts, ahead of the next edge, so no beat is taken at an
-  // edge where the input stage is in reset.
-  assign pix_in_ready = port_ready & !rst;
+  // edge where the input stage is in reset. A frame's last beat also waits at the port, not
+  // inside, while an earlier last beat or its slot is still in progress, because the self-test
+  // budget runs from the beat's acceptance.
+  logic eof_hold;
+
+  assign pix_in_ready = port_ready & !rst & !(pix_in_eof & !pix_in_cfg & eof_hold);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -146,7 +150,6 @@ module ife_input
   logic        line_full;
   logic        line_short;
   logic        pad_last;
-  logic        end_clear;
   logic        command_clear;
   logic        out_free;
   logic        step;
@@ -172,8 +175,17 @@ module ife_input
   assign line_short   = first_line ? (column < LAST_COLUMN_MIN) : (column != last_column);
   assign pad_last     = column == last_column;
 
-  // A frame has at least four beats, so slot_busy is up before the next last beat
-  assign end_clear = !slot_busy;
+  // Last beat in progress
+  logic eof_in_buffer;
+
+  always_comb begin
+    eof_in_buffer = port_valid & port_beat.eof & !port_beat.cfg;
+    for (int entry = 0; entry < SKID_DEPTH; entry++) begin
+      eof_in_buffer |= 3'(entry) < skid_count && skid[entry].eof && !skid[entry].cfg;
+    end
+  end
+
+  assign eof_hold = eof_in_buffer | (padding & pad_end) | frame_end_valid | slot_busy;
 
   // A beat in the output register belongs to a segment that has started. The
   // last beat of a frame is still there while frame_end_valid is up, which
@@ -229,7 +241,7 @@ module ife_input
             in_frame_next  = 1'b1;
             discard_next   = 1'b1;
             frame_ctx_next = head.ctx;
-          end else if (end_clear) begin
+          end else begin
             take = 1'b1;
           end
         end else if (!command_valid) begin
@@ -245,28 +257,24 @@ module ife_input
     // Frame of context 12 to 15
     end else if (discard) begin
       if (head_pixel && head.eof) begin
-        if (end_clear) begin
-          take         = 1'b1;
-          finish_frame = 1'b1;
-        end
+        take         = 1'b1;
+        finish_frame = 1'b1;
       end else if (head_valid) begin
         take = 1'b1;
       end
 
     // Zero beats up to the frame width
     end else if (padding) begin
-      if (!(pad_last && pad_end) || end_clear) begin
-        emit      = 1'b1;
-        emit_data = '0;
-        emit_eol  = pad_last;
-        emit_eos  = pad_last & pad_end;
-        if (pad_last) begin
-          column_next  = '0;
-          padding_next = 1'b0;
-          finish_frame = pad_end;
-        end else begin
-          column_next = column + 9'd1;
-        end
+      emit      = 1'b1;
+      emit_data = '0;
+      emit_eol  = pad_last;
+      emit_eos  = pad_last & pad_end;
+      if (pad_last) begin
+        column_next  = '0;
+        padding_next = 1'b0;
+        finish_frame = pad_end;
+      end else begin
+        column_next = column + 9'd1;
       end
 
     // Dropping the tail of a long line
@@ -278,7 +286,7 @@ module ife_input
         if (!line_end) begin
           take        = 1'b1;
           raise_error = head.sof;
-        end else if (!head.eof || end_clear) begin
+        end else begin
           take         = 1'b1;
           raise_error  = head.sof;
           emit         = 1'b1;
@@ -317,17 +325,15 @@ module ife_input
           last_column_next = LAST_COLUMN_MIN;
         end
       end else if (line_end) begin
-        if (!head.eof || end_clear) begin
-          take         = 1'b1;
-          emit         = 1'b1;
-          emit_eol     = 1'b1;
-          emit_eos     = head.eof;
-          column_next  = '0;
-          finish_frame = head.eof;
-          if (first_line) begin
-            first_line_next  = 1'b0;
-            last_column_next = column;
-          end
+        take         = 1'b1;
+        emit         = 1'b1;
+        emit_eol     = 1'b1;
+        emit_eos     = head.eof;
+        column_next  = '0;
+        finish_frame = head.eof;
+        if (first_line) begin
+          first_line_next  = 1'b0;
+          last_column_next = column;
         end
       end else if (line_full) begin
         take         = 1'b1;

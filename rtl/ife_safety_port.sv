@@ -34,6 +34,18 @@ module ife_safety_port
 
   localparam logic [31:0] ERROR_WORD = 32'hffff_ffff;
 
+  // Main reset, which asserts without regard to sclk. Every branch below that takes it must
+  // see it at the same edge, so it passes a synchronizer first. The reset synchronizer ahead of
+  // this port holds even a short pulse until the second sclk edge, which the first stage catches.
+  logic main_reset_seen;
+
+  ife_sync main_reset_sync (
+    .clk      (sclk),
+    .rst      (srst),
+    .async_in (main_reset),
+    .sync_out (main_reset_seen)
+  );
+
   // Requests from the main clock
   logic alarm_request_seen;
   logic response_request_seen;
@@ -115,13 +127,13 @@ module ife_safety_port
       status_ctx           <= '0;
       response_acknowledge <= 1'b0;
     end else begin
-      request_ready <= state == PORT_IDLE && !take && !main_reset && !draining;
+      request_ready <= state == PORT_IDLE && !take && !main_reset_seen && !draining;
 
       case (state)
         PORT_IDLE: begin
           if (take) begin
             status_ctx <= sfy_req_ctx;
-            if (main_reset || sfy_req_ctx >= 4'(CONTEXTS)) begin
+            if (main_reset_seen || sfy_req_ctx >= 4'(CONTEXTS)) begin
               response_valid <= 1'b1;
               sfy_rsp_data   <= ERROR_WORD;
               sfy_rsp_last   <= 1'b1;
@@ -134,7 +146,7 @@ module ife_safety_port
         end
 
         PORT_WAIT: begin
-          if (main_reset) begin
+          if (main_reset_seen) begin
             status_request <= 1'b0;
             response_valid <= 1'b1;
             sfy_rsp_data   <= ERROR_WORD;
@@ -150,11 +162,11 @@ module ife_safety_port
 
         // A word already presented is finished after a main reset, then the error word ends the packet
         PORT_SEND, PORT_CUT: begin
-          if (main_reset) begin
+          if (main_reset_seen) begin
             status_request <= 1'b0;
           end
           if (sent) begin
-            if (state == PORT_SEND && !main_reset) begin
+            if (state == PORT_SEND && !main_reset_seen) begin
               response_valid       <= 1'b0;
               response_acknowledge <= 1'b1;
               state                <= PORT_ACK;
@@ -166,13 +178,13 @@ module ife_safety_port
               sfy_rsp_last <= 1'b1;
               state        <= PORT_FINAL;
             end
-          end else if (main_reset) begin
+          end else if (main_reset_seen) begin
             state <= PORT_CUT;
           end
         end
 
         PORT_ACK: begin
-          if (main_reset) begin
+          if (main_reset_seen) begin
             response_acknowledge <= 1'b0;
             status_request       <= 1'b0;
             if (sfy_rsp_last) begin
