@@ -79,11 +79,11 @@ scheme = "reset"
 from = ["rst_n"]
 to = ["main_reset.stage1_n", "main_reset.stage2_n", "main_reset_seen_by_safety.stage1_n", "main_reset_seen_by_safety.stage2_n"]
 modes = ["func"]
-reason = "main reset, released through ife_reset_sync in the main and the safety domain"
+reason = "main reset, asserted asynchronously and released through ife_reset_sync in the main and the safety domain; the safety port branches on it only after a further two-stage sclk synchronizer, which a pulse shorter than an sclk period reaches because the reset synchronizer holds it"
 
 [[crossing]]
 scheme = "reset"
 from = ["srst_n"]
 to = ["safety_reset.stage1_n", "safety_reset.stage2_n", "safety_reset_seen_by_main.stage1_n", "safety_reset_seen_by_main.stage2_n"]
 modes = ["func"]
-reason = "safety reset, released through ife_reset_sync in the safety and the main domain"
+reason = "safety reset, asserted asynchronously and released through ife_reset_sync in the safety and the main domain; the main side's reply sequence branches on it only after a further two-stage clk synchronizer, and the alarm handshake is reset only while both resets are asserted"
