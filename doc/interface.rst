@@ -169,8 +169,8 @@ each of these events:
    * - Event
      - What the block does
    * - First line of fewer than 4 beats
-     - The line is padded to 4 beats and W is 4
-   * - First line reaches 512 beats without ``pix_in_eol``
+     - The line is padded to 4 beats with zero pixels, and W is 4
+   * - First line reaches 512 beats without ``pix_in_eol`` or ``pix_in_eof``
      - W is 512, and the line is cut as below
    * - A later line ends before W beats
      - The line is padded to W beats with zero pixels
@@ -187,10 +187,9 @@ each of these events:
 
 Padding beats are inserted by the input stage, which holds the following beats
 meanwhile. A command takes effect at least one cycle before the first beat of a
-frame that follows it copies its registers, and back-to-back frames lose no
-cycle. A pixel beat outside a
-frame (no ``pix_in_sof`` seen since the last frame) is discarded and sets the
-protocol error of its ``pix_in_ctx``, if that is below 12.
+frame that follows it copies its registers. A pixel beat outside a frame (no
+``pix_in_sof`` seen since the last frame) is discarded and sets the protocol
+error of its ``pix_in_ctx``, if that is below 12.
 
 Pixels are numbered by row r (0 at the top of a segment) and column c (0 at the
 left). Pixel (r, c) has the Bayer channel ``ch = 2*(r mod 2) + (c mod 2)``.
@@ -308,8 +307,9 @@ main reset sets every bank to the values below.
 
 Each context also has a sticky protocol error and a golden-valid flag. The main
 reset clears both. The protocol error is set as listed above and cleared by a
-CONTROL write with bit 31 set; an error in the same cycle as the clear wins. The golden-valid flag is set by op 4 and cleared
-by op 3. Op 4 sets the flag whatever words were written since the last op 3,
+CONTROL write with bit 31 set. Errors and clears take effect in the order of
+the beats that cause them. The golden-valid flag is set by op 4 and cleared by
+op 3. Op 4 sets the flag whatever words were written since the last op 3,
 so software writes every golden word that ``BANDS`` uses before op 4.
 
 
@@ -423,8 +423,10 @@ Test rows
 After each frame of a context with INJECT set, the block injects four test rows
 of the frame's width as a segment of their own. While it does so,
 ``pix_in_ready`` is low, although the input stage's skid buffer may already
-have taken up to five beats of the next frame or command. The pattern of test
-row i (0 to 3) is field i of TEST, and S is the seed.
+have taken up to five beats of the next frame or command. Beats that are
+discarded (pixel beats outside a frame, and a frame of context 12 to 15 up to
+its last beat) are taken meanwhile. The pattern of test row i (0 to 3) is field
+i of TEST, and S is the seed.
 
 .. list-table::
    :header-rows: 1
@@ -477,19 +479,20 @@ updates the MISR m of its band, in the cycle in which it passes the tap::
     m = ((m << 1) mod 2^64) ^ (m[63] ? 0x1b : 0) ^ d
 
 Frame beats change no MISR. A band's signature is final once the last test row
-has passed its columns. Every final signature is compared with the golden value
-of its tap and band, which the block reads from the golden set of the frame's
-context when the frame's last beat leaves the input stage. The golden-valid
-flag is copied at the same moment, and only that copy decides the alarm, so a
-golden load that sets the flag during the slot changes only later frames. A
-compare that finds a difference raises the alarm if the copy is set. A mismatch
-with the copy clear is recorded but raises no alarm, and the mismatch map of a
-slot whose golden set was never loaded has no defined value. Since
-the taps are compared band by band, a mismatch at taps 0 to 3 can raise the
-alarm before the test rows have reached tap 4. A band of an early tap that is
-final before its golden word has arrived (possible only with lines of a few
-beats and many bands) is compared during the capture instead, so its alarm comes
-later. Tap 4's last band is never affected.
+has passed its columns. A band that no test beat reaches is final once the
+first test row has passed the tap. Every final signature is compared with the
+golden value of its tap and band, which the block reads from the golden set of
+the frame's context when the frame's last beat leaves the input stage. The
+golden-valid flag is copied at the same moment, and only that copy decides the
+alarm, so a golden load that sets the flag during the slot changes only later
+frames. A compare that finds a difference raises the alarm if the copy is set.
+A mismatch with the copy clear is recorded but raises no alarm, and the
+mismatch map of a slot whose golden set was never loaded has no defined value.
+Since the taps are compared band by band, a mismatch at taps 0 to 3 can raise
+the alarm before the test rows have reached tap 4. A band of an early tap that
+is final before its golden word has arrived (possible only with lines of a few
+beats and many bands) is compared during the capture instead, so its alarm
+comes later. Tap 4's last band is never affected.
 
 
 Alarm
@@ -522,7 +525,8 @@ status word into a memory of its own. The status word of a context is 64 bits:
    * - 55:40
      - Slot count: self-test slots of the context since the main reset,
        modulo 65536, counted when the capture starts, so both status words of
-       a capture carry the new count
+       a capture carry the new count. The map and golden-valid bit of the
+       word written with busy set have no defined value
    * - 56
      - Busy: the captured words are being written
    * - 57
@@ -537,8 +541,11 @@ before the first of them, and busy clear after the last. A capture never waits
 for a status read, and it ends within 100 cycles of the end of the compare.
 
 Each response word crosses the clock domains with a request and an acknowledge
-through two-stage synchronizers each way, which takes about 40 ``clk`` cycles a
-word. A packet of 44 words therefore takes about 1,700 cycles.
+through two-stage synchronizers each way. With ``sfy_rsp_ready`` high, the
+first word is transferred at the fifth ``sclk`` edge after the request at the
+latest and each further word seven ``sclk`` edges after the one before, later
+only while a capture holds the read, so a packet of 44 words takes 306 ``sclk``
+cycles.
 
 A status request on the safety port (``sfy_req_valid``, ``sfy_req_ctx``)
 returns a packet of ``4 + 10*BANDS`` words: the status word, then the
@@ -623,25 +630,26 @@ third ``sclk`` edge after ``rst_n`` falls. A packet in progress ends with the
 error word, which is presented while ``rst_n`` is still low, so the main reset
 does not hold ``sfy_rsp_valid`` low.
 
-A safety reset alone clears ``sfy_alarm`` and ends any packet on the safety
-side. ``sfy_req_ready`` and ``sfy_rsp_valid`` fall as soon as ``srst_n`` falls
-and stay low until the safety port has left reset. The main side, on seeing
-it, ends any status packet and withdraws its response word. After the release,
-``sfy_req_ready`` stays low until the safety port has seen the main side's
-response request low, so no word of an old packet can reach a new one. After
-either reset the main side takes no status request until it has sampled the
-request level low through its own synchronizer, which only the main reset
-clears. An alarm request
-that the safety domain had not yet acknowledged is seen again after the release
-and sets the alarm again, so no mismatch is lost.
+A safety reset alone clears ``sfy_alarm`` at the first ``sclk`` edge after
+``srst_n`` falls and ends any packet on the safety side. ``sfy_req_ready`` and
+``sfy_rsp_valid`` fall as soon as ``srst_n`` falls and stay low until the
+safety port has left reset. The main side, on seeing it, ends any status packet
+and withdraws its response word. After the release, ``sfy_req_ready`` stays
+low until the safety port has seen the main side's response request low, so no
+word of an old packet can reach a new one. After either reset the main side
+takes no status request until it has sampled the request level low through its
+own synchronizer, which only the main reset clears. An alarm request that the
+safety domain had not yet acknowledged is seen again after the release and sets
+the alarm again, so no mismatch is lost.
 
-Each reset synchronizer releases at the second rising edge of its clock after
-the reset port rises, so a port's ready can rise only after the third rising
-edge of its clock after the reset port rises, and the first transfer can happen
-at the fourth such edge at the earliest, and for ``sfy_req_ready`` only once the
-safety port has also seen the response request low. The first transfer after a
-reset is accepted as soon as the port's ready rises. A valid input that is high
-in the first cycle after the reset port is released simply waits for ready.
+``pix_in_ready`` rises after the third ``clk`` edge after ``rst_n`` rises.
+``sfy_req_ready`` rises after the third ``sclk`` edge after ``rst_n`` rises if
+the port is idle. After a safety reset it rises after the sixth ``sclk`` edge
+after ``srst_n`` rises, or later if the safety port has not yet seen the main
+side's response request low. The first transfer after a reset is accepted as
+soon as the port's ready rises, so it can happen at the next edge. A valid
+input that is high in the first cycle after the reset port is released simply
+waits for ready.
 
 
 Timing at the ports
@@ -658,8 +666,9 @@ The pipe takes one beat per cycle. With ``pix_out_ready`` held high:
   tap 4, and the alarm request rises one edge later.
 
 A line with an odd number of beats costs each window stage one idle cycle after
-it. A frame waits at the defect correction's input while the previous slot's
-padding rows run, which is 2W cycles at most.
+it. A frame waits at the defect correction's input while the two padding rows
+of the segment before it run (the previous frame's test rows, or that frame
+itself if it had none), which is 2W cycles at most.
 
 The bench reads three figures from these rules:
 

@@ -90,9 +90,9 @@ golden set into registers and ``ife_input`` stops taking beats while the
 generator injects the test rows. The test rows are a segment of their own with
 the frame's width, context and register copy. A window stage emits the frame's
 last two rows, padded at the bottom edge, while the first two test rows fill its
-buffers. After the test segment it runs its two padding rows alone and holds the
-next frame until they have left, because the next frame may have another width
-and context.
+buffers. After the test segment, or after a frame without test rows, it runs its
+two padding rows alone and holds the next frame until they have left, because
+the next frame may have another width and context.
 
 The slot is counted from the frame's last input beat, for 2048-pixel lines
 (512 beats) with the output ready:
@@ -122,7 +122,8 @@ The compare itself ends 4,163 cycles after the frame's last beat in this
 budget, and the alarm follows 20 cycles after the last test beat leaves tap 4,
 against the specification's 27. Each band's signature is compared as soon as
 the last test row has passed its columns, so only tap 4's last band is left at
-the end, whatever ``BANDS`` is.
+the end, whatever ``BANDS`` is. A band that no test beat reaches is final, and
+compared, once the first test row has passed the tap.
 
 Every cycle with ``pix_out_ready`` low lengthens the slot by one cycle, so the
 bound is stated with the output ready.
