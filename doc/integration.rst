@@ -294,10 +294,12 @@ interface*, section Resets.
        pipe is dropped. The grid, stored-row and golden memories keep their
        contents, and ``sfy_alarm`` is kept. The safety port keeps running.
        A packet in progress ends with the error word. A request taken at
-       the first ``sclk`` edge after ``rst_n`` falls is answered with the
-       error word alone, and ``sfy_req_ready`` then stays low up to the third
-       ``sclk`` edge after ``rst_n`` rises. An alarm request that the safety
-       domain has not yet acknowledged is withdrawn.
+       one of the first three ``sclk`` edges after ``rst_n`` falls is
+       answered with the error word alone, and ``sfy_req_ready`` then stays
+       low up to the fifth ``sclk`` edge after ``rst_n`` rises. An alarm
+       request already raised is kept until the safety domain acknowledges
+       it, so it still sets ``sfy_alarm``, unless ``srst_n`` is low at the
+       same time.
    * - ``srst_n``
      - ``sfy_req_ready`` and ``sfy_rsp_valid`` fall at once, and
        ``sfy_alarm`` and the safety side of every handshake are cleared. The
@@ -306,13 +308,14 @@ interface*, section Resets.
        main side's response request low. An alarm request that was still
        pending is seen again and sets ``sfy_alarm`` again.
 
-The two resets can be released in any order. Each synchronizer releases at the
-second rising edge of its clock after the port rises, so a port's ready rises
-after the third edge at the earliest and the first transfer can happen at the
-fourth. Status requests are taken only once both domains are out of reset. At
-power-up both resets are held low while the clocks start. Since the main reset
-clears the golden-valid flags, software loads and commits the golden sets of
-every context before its self-test can raise the alarm.
+The two resets can be released in any order. ``pix_in_ready`` rises after the
+third ``clk`` edge after ``rst_n`` rises, and ``sfy_req_ready`` after the fifth
+``sclk`` edge after ``rst_n`` rises or the sixth after ``srst_n`` rises at the
+earliest. The first transfer can happen at the next edge. Status requests are
+taken only once both domains are out of reset. At power-up both resets are held
+low while the clocks start. Since the main reset clears the golden-valid flags,
+software loads and commits the golden sets of every context before its
+self-test can raise the alarm.
 
 
 Test

@@ -16,10 +16,11 @@ tap. Everything below holds for any value in that range.
 Ports
 -----
 
-All ports are registered at the block edge. Inputs are sampled on the rising
-edge of their clock and outputs change only after it, except that
-``pix_in_ready`` and ``pix_out_valid`` also fall when ``rst_n`` falls, and
-``sfy_req_ready`` and ``sfy_rsp_valid`` when ``srst_n`` falls (see Resets).
+All ports are registered at the block edge, apart from the path from
+``pix_in_eof`` to ``pix_in_ready``. Inputs are sampled on the rising edge of
+their clock and outputs change only after it, except that ``pix_in_ready`` and
+``pix_out_valid`` also fall when ``rst_n`` falls, and ``sfy_req_ready`` and
+``sfy_rsp_valid`` when ``srst_n`` falls (see Resets).
 
 .. list-table::
    :header-rows: 1
@@ -139,8 +140,8 @@ edge of their clock and outputs change only after it, except that
 Both streams follow the usual valid and ready rules. A transfer happens at a
 rising edge where valid and ready are both high. Once ``pix_out_valid`` or
 ``sfy_rsp_valid`` is high, it stays high and its data stays unchanged until the
-transfer. The block never makes ``pix_in_ready`` or ``sfy_req_ready`` depend on
-the valid input in the same cycle.
+transfer. ``pix_in_ready`` can depend on ``pix_in_eof`` in the same cycle, but
+neither ready depends on the valid input in the same cycle.
 
 
 Input stream
@@ -560,10 +561,11 @@ the error word alone.
 
 The error word is 0xFFFFFFFF with ``sfy_rsp_last`` set. An error word that is
 the whole answer to a request is presented right after the ``sclk`` edge that
-took the request. It ends a packet early
-when the main domain is reset during the packet, after any word already
-presented or in the crossing (at most two words), and it is the whole answer
-to a request that was taken at the first ``sclk`` edge after ``rst_n`` falls. A normal packet never ends with it, because the top bits of a status word are 0.
+took the request. It ends a packet early when the main domain is reset during
+the packet, after any word already presented or in the crossing (at most two
+words), and it is the whole answer to a request that was taken at one of the
+first three ``sclk`` edges after ``rst_n`` falls. A normal packet never ends
+with it, because the top bits of a status word are 0.
 
 
 Where requests meet
@@ -594,9 +596,11 @@ Where requests meet
    * - Register write and a frame in flight
      - The frame keeps the copy taken at its first beat
    * - A frame's end and the previous slot
-     - The last beat of a frame does not leave the input stage until the
-       previous frame's compare and capture have ended, so one set of golden registers and MISRs
-       serves every slot
+     - ``pix_in_ready`` is low for a beat with ``pix_in_eof`` set while the
+       previous frame's compare or capture runs, or while an earlier frame's
+       last beat is still in the input stage. One set of golden registers and
+       MISRs therefore serves every slot, and with ``pix_out_ready`` high
+       every slot ends within 4,400 cycles of its frame's last beat
    * - Status request and a capture of the same context
      - The order is free. The packet is then inconsistent or marked busy
    * - Two status requests
@@ -618,17 +622,19 @@ low. They fall as soon as ``rst_n`` falls, without waiting for a clock edge, and
 stay low until the main clock's reset synchronizer has released, so no beat is
 transferred at an edge where the logic behind the port is in reset. This holds
 for a pulse shorter than one clock period too. The safety port is not reset by
-``rst_n`` and keeps answering. ``sfy_req_ready`` is still high at the first
-``sclk`` edge after ``rst_n`` falls, and low after it up to and including the
-third ``sclk`` edge after ``rst_n`` rises. A request taken at that first edge,
-even for a pulse shorter than one ``sclk`` period, is answered with the error
-word alone. The main reset clears the context banks, the protocol errors, the
-golden-valid flags and the slot counts, and drops every beat in the pipe. It does not clear ``sfy_alarm``. An alarm request that has not
-been acknowledged when the main reset arrives is withdrawn, so the alarm is set
-only if the safety domain had already sampled it, and then at the latest at the
-third ``sclk`` edge after ``rst_n`` falls. A packet in progress ends with the
-error word, which is presented while ``rst_n`` is still low, so the main reset
-does not hold ``sfy_rsp_valid`` low.
+``rst_n`` and keeps answering. ``sfy_req_ready`` can still be high at the
+first three ``sclk`` edges after ``rst_n`` falls, and is low after the third
+up to and including the fifth ``sclk`` edge after ``rst_n`` rises. A request
+taken at one of those three edges, even for a pulse shorter than one ``sclk``
+period, is answered with the error word alone. A packet in progress ends with
+the error word, which is presented while ``rst_n`` is still low if the reset
+lasts longer than about three ``sclk`` periods. The main reset clears the
+context banks, the protocol errors, the golden-valid flags and the slot counts,
+and drops every beat in the pipe. It does not clear ``sfy_alarm``. An alarm
+request that a finished compare has raised is kept through the main reset until
+the safety domain acknowledges it, so a mismatch found before the reset still
+sets ``sfy_alarm``. The request and its handshake are cleared only while both
+resets are asserted together, as at power-up.
 
 A safety reset alone clears ``sfy_alarm`` at the first ``sclk`` edge after
 ``srst_n`` falls and ends any packet on the safety side. ``sfy_req_ready`` and
@@ -643,7 +649,7 @@ safety domain had not yet acknowledged is seen again after the release and sets
 the alarm again, so no mismatch is lost.
 
 ``pix_in_ready`` rises after the third ``clk`` edge after ``rst_n`` rises.
-``sfy_req_ready`` rises after the third ``sclk`` edge after ``rst_n`` rises if
+``sfy_req_ready`` rises after the fifth ``sclk`` edge after ``rst_n`` rises if
 the port is idle. After a safety reset it rises after the sixth ``sclk`` edge
 after ``srst_n`` rises, or later if the safety port has not yet seen the main
 side's response request low. The first transfer after a reset is accepted as

@@ -89,10 +89,12 @@ When a frame's last beat is accepted, ``ife_compare`` reads that context's
 golden set into registers and ``ife_input`` stops taking beats while the
 generator injects the test rows. The test rows are a segment of their own with
 the frame's width, context and register copy. A window stage emits the frame's
-last two rows, padded at the bottom edge, while the first two test rows fill its
-buffers. After the test segment, or after a frame without test rows, it runs its
-two padding rows alone and holds the next frame until they have left, because
-the next frame may have another width and context.
+last two rows, padded at the bottom edge, while the first two test rows fill
+its buffers. After the test segment, or after a frame without test rows, it
+runs its two padding rows alone and holds the next frame until they have left,
+because the next frame may have another width and context. ``ife_input`` takes
+a frame's last beat only once the previous frame's compare and capture have
+ended, so one set of golden registers and MISRs serves every slot.
 
 The slot is counted from the frame's last input beat, for 2048-pixel lines
 (512 beats) with the output ready:
@@ -178,15 +180,18 @@ Clocks and resets
 The clocks are asynchronous. Every crossing is a two-stage synchronizer on a
 level, or a four-phase request and acknowledge with held data. The alarm is a
 level request from ``ife_compare`` that stays up until the safety port
-acknowledges it. Status words cross one at a time, each with its own request and
+acknowledges it, through a main reset too. Only both resets asserted together
+clear it. Status words cross one at a time, each with its own request and
 acknowledge.
 
 Each domain has its own reset port, asserted asynchronously and released by
 ``ife_reset_sync``. Every other flop resets synchronously, because the kit's
 scan flops have no asynchronous reset. Each reset port also drives a second
 ``ife_reset_sync`` in the other domain, so a reset pulse shorter than one
-``sclk`` period is still seen on both sides. In test mode the reset ports drive
-the resets directly.
+``sclk`` period is still seen on both sides. The safety port takes the main
+reset, and ``ife_compare`` the safety reset, through a further two-stage
+synchronizer on its own clock before acting on it. In test mode the reset ports
+drive the resets directly.
 
 The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and
 ``test_mode`` are 1, both clocks run at 100 MHz and the clock gates are opened
