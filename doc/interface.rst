@@ -16,10 +16,11 @@ tap. Everything below holds for any value in that range.
 Ports
 -----
 
-All ports are registered at the block edge. Inputs are sampled on the rising
-edge of their clock and outputs change only after it, except that
-``pix_in_ready`` and ``pix_out_valid`` also fall when ``rst_n`` falls, and
-``sfy_req_ready`` and ``sfy_rsp_valid`` when ``srst_n`` falls (see Resets).
+All ports are registered at the block edge, apart from the path from
+``pix_in_eof`` to ``pix_in_ready``. Inputs are sampled on the rising edge of
+their clock and outputs change only after it, except that ``pix_in_ready`` and
+``pix_out_valid`` also fall when ``rst_n`` falls, and ``sfy_req_ready`` and
+``sfy_rsp_valid`` when ``srst_n`` falls (see Resets).
 
 .. list-table::
    :header-rows: 1
@@ -139,8 +140,8 @@ edge of their clock and outputs change only after it, except that
 Both streams follow the usual valid and ready rules. A transfer happens at a
 rising edge where valid and ready are both high. Once ``pix_out_valid`` or
 ``sfy_rsp_valid`` is high, it stays high and its data stays unchanged until the
-transfer. The block never makes ``pix_in_ready`` or ``sfy_req_ready`` depend on
-the valid input in the same cycle.
+transfer. ``pix_in_ready`` can depend on ``pix_in_eof`` in the same cycle, but
+neither ready depends on the valid input in the same cycle.
 
 
 Input stream
@@ -169,8 +170,8 @@ each of these events:
    * - Event
      - What the block does
    * - First line of fewer than 4 beats
-     - The line is padded to 4 beats and W is 4
-   * - First line reaches 512 beats without ``pix_in_eol``
+     - The line is padded to 4 beats with zero pixels, and W is 4
+   * - First line reaches 512 beats without ``pix_in_eol`` or ``pix_in_eof``
      - W is 512, and the line is cut as below
    * - A later line ends before W beats
      - The line is padded to W beats with zero pixels
@@ -187,10 +188,9 @@ each of these events:
 
 Padding beats are inserted by the input stage, which holds the following beats
 meanwhile. A command takes effect at least one cycle before the first beat of a
-frame that follows it copies its registers, and back-to-back frames lose no
-cycle. A pixel beat outside a
-frame (no ``pix_in_sof`` seen since the last frame) is discarded and sets the
-protocol error of its ``pix_in_ctx``, if that is below 12.
+frame that follows it copies its registers. A pixel beat outside a frame (no
+``pix_in_sof`` seen since the last frame) is discarded and sets the protocol
+error of its ``pix_in_ctx``, if that is below 12.
 
 Pixels are numbered by row r (0 at the top of a segment) and column c (0 at the
 left). Pixel (r, c) has the Bayer channel ``ch = 2*(r mod 2) + (c mod 2)``.
@@ -308,8 +308,9 @@ main reset sets every bank to the values below.
 
 Each context also has a sticky protocol error and a golden-valid flag. The main
 reset clears both. The protocol error is set as listed above and cleared by a
-CONTROL write with bit 31 set; an error in the same cycle as the clear wins. The golden-valid flag is set by op 4 and cleared
-by op 3. Op 4 sets the flag whatever words were written since the last op 3,
+CONTROL write with bit 31 set. Errors and clears take effect in the order of
+the beats that cause them. The golden-valid flag is set by op 4 and cleared by
+op 3. Op 4 sets the flag whatever words were written since the last op 3,
 so software writes every golden word that ``BANDS`` uses before op 4.
 
 
@@ -423,8 +424,10 @@ Test rows
 After each frame of a context with INJECT set, the block injects four test rows
 of the frame's width as a segment of their own. While it does so,
 ``pix_in_ready`` is low, although the input stage's skid buffer may already
-have taken up to five beats of the next frame or command. The pattern of test
-row i (0 to 3) is field i of TEST, and S is the seed.
+have taken up to five beats of the next frame or command. Beats that are
+discarded (pixel beats outside a frame, and a frame of context 12 to 15 up to
+its last beat) are taken meanwhile. The pattern of test row i (0 to 3) is field
+i of TEST, and S is the seed.
 
 .. list-table::
    :header-rows: 1
@@ -477,19 +480,20 @@ updates the MISR m of its band, in the cycle in which it passes the tap::
     m = ((m << 1) mod 2^64) ^ (m[63] ? 0x1b : 0) ^ d
 
 Frame beats change no MISR. A band's signature is final once the last test row
-has passed its columns. Every final signature is compared with the golden value
-of its tap and band, which the block reads from the golden set of the frame's
-context when the frame's last beat leaves the input stage. The golden-valid
-flag is copied at the same moment, and only that copy decides the alarm, so a
-golden load that sets the flag during the slot changes only later frames. A
-compare that finds a difference raises the alarm if the copy is set. A mismatch
-with the copy clear is recorded but raises no alarm, and the mismatch map of a
-slot whose golden set was never loaded has no defined value. Since
-the taps are compared band by band, a mismatch at taps 0 to 3 can raise the
-alarm before the test rows have reached tap 4. A band of an early tap that is
-final before its golden word has arrived (possible only with lines of a few
-beats and many bands) is compared during the capture instead, so its alarm comes
-later. Tap 4's last band is never affected.
+has passed its columns. A band that no test beat reaches is final once the
+first test row has passed the tap. Every final signature is compared with the
+golden value of its tap and band, which the block reads from the golden set of
+the frame's context when the frame's last beat leaves the input stage. The
+golden-valid flag is copied at the same moment, and only that copy decides the
+alarm, so a golden load that sets the flag during the slot changes only later
+frames. A compare that finds a difference raises the alarm if the copy is set.
+A mismatch with the copy clear is recorded but raises no alarm, and the
+mismatch map of a slot whose golden set was never loaded has no defined value.
+Since the taps are compared band by band, a mismatch at taps 0 to 3 can raise
+the alarm before the test rows have reached tap 4. A band of an early tap that
+is final before its golden word has arrived (possible only with lines of a few
+beats and many bands) is compared during the capture instead, so its alarm
+comes later. Tap 4's last band is never affected.
 
 
 Alarm
@@ -522,7 +526,8 @@ status word into a memory of its own. The status word of a context is 64 bits:
    * - 55:40
      - Slot count: self-test slots of the context since the main reset,
        modulo 65536, counted when the capture starts, so both status words of
-       a capture carry the new count
+       a capture carry the new count. The map and golden-valid bit of the
+       word written with busy set have no defined value
    * - 56
      - Busy: the captured words are being written
    * - 57
@@ -537,8 +542,11 @@ before the first of them, and busy clear after the last. A capture never waits
 for a status read, and it ends within 100 cycles of the end of the compare.
 
 Each response word crosses the clock domains with a request and an acknowledge
-through two-stage synchronizers each way, which takes about 40 ``clk`` cycles a
-word. A packet of 44 words therefore takes about 1,700 cycles.
+through two-stage synchronizers each way. With ``sfy_rsp_ready`` high, the
+first word is transferred at the fifth ``sclk`` edge after the request at the
+latest and each further word seven ``sclk`` edges after the one before, later
+only while a capture holds the read, so a packet of 44 words takes 306 ``sclk``
+cycles.
 
 A status request on the safety port (``sfy_req_valid``, ``sfy_req_ctx``)
 returns a packet of ``4 + 10*BANDS`` words: the status word, then the
@@ -553,10 +561,11 @@ the error word alone.
 
 The error word is 0xFFFFFFFF with ``sfy_rsp_last`` set. An error word that is
 the whole answer to a request is presented right after the ``sclk`` edge that
-took the request. It ends a packet early
-when the main domain is reset during the packet, after any word already
-presented or in the crossing (at most two words), and it is the whole answer
-to a request that was taken at the first ``sclk`` edge after ``rst_n`` falls. A normal packet never ends with it, because the top bits of a status word are 0.
+took the request. It ends a packet early when the main domain is reset during
+the packet, after any word already presented or in the crossing (at most two
+words), and it is the whole answer to a request that was taken at one of the
+first three ``sclk`` edges after ``rst_n`` falls. A normal packet never ends
+with it, because the top bits of a status word are 0.
 
 
 Where requests meet
@@ -587,9 +596,11 @@ Where requests meet
    * - Register write and a frame in flight
      - The frame keeps the copy taken at its first beat
    * - A frame's end and the previous slot
-     - The last beat of a frame does not leave the input stage until the
-       previous frame's compare and capture have ended, so one set of golden registers and MISRs
-       serves every slot
+     - ``pix_in_ready`` is low for a beat with ``pix_in_eof`` set while the
+       previous frame's compare or capture runs, or while an earlier frame's
+       last beat is still in the input stage. One set of golden registers and
+       MISRs therefore serves every slot, and with ``pix_out_ready`` high
+       every slot ends within 4,400 cycles of its frame's last beat
    * - Status request and a capture of the same context
      - The order is free. The packet is then inconsistent or marked busy
    * - Two status requests
@@ -611,37 +622,40 @@ low. They fall as soon as ``rst_n`` falls, without waiting for a clock edge, and
 stay low until the main clock's reset synchronizer has released, so no beat is
 transferred at an edge where the logic behind the port is in reset. This holds
 for a pulse shorter than one clock period too. The safety port is not reset by
-``rst_n`` and keeps answering. ``sfy_req_ready`` is still high at the first
-``sclk`` edge after ``rst_n`` falls, and low after it up to and including the
-third ``sclk`` edge after ``rst_n`` rises. A request taken at that first edge,
-even for a pulse shorter than one ``sclk`` period, is answered with the error
-word alone. The main reset clears the context banks, the protocol errors, the
-golden-valid flags and the slot counts, and drops every beat in the pipe. It does not clear ``sfy_alarm``. An alarm request that has not
-been acknowledged when the main reset arrives is withdrawn, so the alarm is set
-only if the safety domain had already sampled it, and then at the latest at the
-third ``sclk`` edge after ``rst_n`` falls. A packet in progress ends with the
-error word, which is presented while ``rst_n`` is still low, so the main reset
-does not hold ``sfy_rsp_valid`` low.
+``rst_n`` and keeps answering. ``sfy_req_ready`` can still be high at the
+first three ``sclk`` edges after ``rst_n`` falls, and is low after the third
+up to and including the fifth ``sclk`` edge after ``rst_n`` rises. A request
+taken at one of those three edges, even for a pulse shorter than one ``sclk``
+period, is answered with the error word alone. A packet in progress ends with
+the error word, which is presented while ``rst_n`` is still low if the reset
+lasts longer than about three ``sclk`` periods. The main reset clears the
+context banks, the protocol errors, the golden-valid flags and the slot counts,
+and drops every beat in the pipe. It does not clear ``sfy_alarm``. An alarm
+request that a finished compare has raised is kept through the main reset until
+the safety domain acknowledges it, so a mismatch found before the reset still
+sets ``sfy_alarm``. The request and its handshake are cleared only while both
+resets are asserted together, as at power-up.
 
-A safety reset alone clears ``sfy_alarm`` and ends any packet on the safety
-side. ``sfy_req_ready`` and ``sfy_rsp_valid`` fall as soon as ``srst_n`` falls
-and stay low until the safety port has left reset. The main side, on seeing
-it, ends any status packet and withdraws its response word. After the release,
-``sfy_req_ready`` stays low until the safety port has seen the main side's
-response request low, so no word of an old packet can reach a new one. After
-either reset the main side takes no status request until it has sampled the
-request level low through its own synchronizer, which only the main reset
-clears. An alarm request
-that the safety domain had not yet acknowledged is seen again after the release
-and sets the alarm again, so no mismatch is lost.
+A safety reset alone clears ``sfy_alarm`` at the first ``sclk`` edge after
+``srst_n`` falls and ends any packet on the safety side. ``sfy_req_ready`` and
+``sfy_rsp_valid`` fall as soon as ``srst_n`` falls and stay low until the
+safety port has left reset. The main side, on seeing it, ends any status packet
+and withdraws its response word. After the release, ``sfy_req_ready`` stays
+low until the safety port has seen the main side's response request low, so no
+word of an old packet can reach a new one. After either reset the main side
+takes no status request until it has sampled the request level low through its
+own synchronizer, which only the main reset clears. An alarm request that the
+safety domain had not yet acknowledged is seen again after the release and sets
+the alarm again, so no mismatch is lost.
 
-Each reset synchronizer releases at the second rising edge of its clock after
-the reset port rises, so a port's ready can rise only after the third rising
-edge of its clock after the reset port rises, and the first transfer can happen
-at the fourth such edge at the earliest, and for ``sfy_req_ready`` only once the
-safety port has also seen the response request low. The first transfer after a
-reset is accepted as soon as the port's ready rises. A valid input that is high
-in the first cycle after the reset port is released simply waits for ready.
+``pix_in_ready`` rises after the third ``clk`` edge after ``rst_n`` rises.
+``sfy_req_ready`` rises after the fifth ``sclk`` edge after ``rst_n`` rises if
+the port is idle. After a safety reset it rises after the sixth ``sclk`` edge
+after ``srst_n`` rises, or later if the safety port has not yet seen the main
+side's response request low. The first transfer after a reset is accepted as
+soon as the port's ready rises, so it can happen at the next edge. A valid
+input that is high in the first cycle after the reset port is released simply
+waits for ready.
 
 
 Timing at the ports
@@ -658,8 +672,9 @@ The pipe takes one beat per cycle. With ``pix_out_ready`` held high:
   tap 4, and the alarm request rises one edge later.
 
 A line with an odd number of beats costs each window stage one idle cycle after
-it. A frame waits at the defect correction's input while the previous slot's
-padding rows run, which is 2W cycles at most.
+it. A frame waits at the defect correction's input while the two padding rows
+of the segment before it run (the previous frame's test rows, or that frame
+itself if it had none), which is 2W cycles at most.
 
 The bench reads three figures from these rules:
 
