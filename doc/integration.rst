@@ -90,7 +90,11 @@ Connections
 -----------
 
 Every port is registered at the block edge, ready signals included, and is
-described in *Bluethroat-IFE interface*, section Ports. The pin positions are
+described in *Bluethroat-IFE interface*, section Ports. The one path through
+the block runs from ``pix_in_eof`` to ``pix_in_ready``, because a frame's last
+beat is refused in the same cycle while the previous self-test slot runs. With
+the west edge's budgets on both pins it has the remaining 183 ps of the cycle
+inside the block, less the clock uncertainty. The pin positions are
 in *Bluethroat-IFE integration tables*, section Pins.
 
 .. list-table::
