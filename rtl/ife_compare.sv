@@ -556,7 +556,9 @@ module ife_compare
   end
 
   // After either reset we wait for a real sample of the status request low, because the
-  // request of a packet from before the reset can still be high on the safety side
+  // request of a packet from before the reset can still be high on the safety side. The
+  // response word is not reset: the safety port sees a main reset two sclk edges late and can
+  // still take the word offered before it.
   always_ff @(posedge clk) begin
     if (rst) begin
       reply_state      <= REPLY_SETTLE;
@@ -570,8 +572,6 @@ module ife_compare
       reply_lane       <= '0;
       reply_zero       <= 1'b0;
       response_request <= 1'b0;
-      response_data    <= '0;
-      response_last    <= 1'b0;
     end else if (safety_reset_seen) begin
       reply_state      <= REPLY_SETTLE;
       response_request <= 1'b0;

@@ -65,7 +65,7 @@ module ife_input
   // budget runs from the beat's acceptance.
   logic eof_hold;
 
-  assign pix_in_ready = port_ready & !rst & !(pix_in_eof & !pix_in_cfg & eof_hold);
+  assign pix_in_ready = port_ready & !rst & !(pix_in_eof & eof_hold);
 
   always_ff @(posedge clk) begin
     if (rst) begin
