@@ -39,7 +39,7 @@ KIT_VARIABLES = TECH_LEF SC_LEF ADDITIONAL_LEFS WC_NLDM_LIB_FILES BC_NLDM_LIB_FI
 # What every stage session reads besides its own script and database
 SESSION = flow/scripts/session.tcl build/synth/kit.tcl constraints/func.sdc flow/tech/automotive.tcl
 
-.PHONY: all synth floorplan pdn scan place cts groute route eco finish picture gds views signoff ci ci-bench ci-flow early check-floorplan ir-sources ir-estimate checks checks-bad clean FORCE
+.PHONY: all synth floorplan pdn scan place cts groute route eco finish picture gds views signoff ci ci-bench ci-flow port-bench early check-floorplan ir-sources ir-estimate checks checks-bad clean FORCE
 .PRECIOUS: build/%/inputs.sha build/%/ife.odb build/synth/kit.sha
 
 all: cts
@@ -246,10 +246,25 @@ check-floorplan: build/place/ife.odb
 ci:
 	tclsh flow/tech/derive_automotive.tcl
 	git diff --exit-code flow/tech/automotive.tcl
-	$(MAKE) -j5 ci-bench ci-flow
+	$(MAKE) -j5 ci-bench ci-flow port-bench
 
 ci-bench:
 	signoff run signoff/ife.toml --only lock,design,bench,mutants,coverage --out build/signoff-ci
+
+# The safety port alone, with a main reset that its flops see at different sclk edges. It deposits
+# into the port's flops, which a bench of the flat netlist cannot do, so it has a testbench of its own.
+PORT_BENCH = build/port_bench/ife_safety_port_tb
+PORT_SOURCES = rtl/ife_pkg.sv rtl/ife_sync.sv rtl/ife_safety_port.sv tb/ife_safety_port_tb.sv
+
+port-bench: $(PORT_BENCH)
+	$(PORT_BENCH) > build/port_bench/run.log 2>&1 || true
+	grep -E '^(FAIL|INFO|ERROR|BENCH)' build/port_bench/run.log | tail -n 30
+	grep -q '^BENCH PASS' build/port_bench/run.log
+
+$(PORT_BENCH): $(PORT_SOURCES)
+	mkdir -p $(@D)
+	timeout 600 verilator --binary --timing -j $(THREADS) --build-jobs $(THREADS) -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module ife_safety_port_tb -Mdir $(@D) -o $(@F) $(PORT_SOURCES) > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 
 # Bump feed points for sign-off's drop check, and the placer's own drop estimate before routing
 ir-sources: build/pdn/ife.odb

@@ -127,7 +127,11 @@ Runs
        of a frame sent without its start flag after a reset. 1 ns pulses
        stepped by 0.5 ns over the ``sclk`` period, and pulses of 20 cycles
        just after a request is raised. Pulses while ``pix_out`` presents a
-       beat, with the output ready and stalled.
+       beat, with the output ready and stalled. A one-line frame of 8 beats
+       whose golden set has one wrong bit in tap 4, with ``rst_n`` falling
+       100 ps after each of the 21 edges from the end of its compare on, at
+       four ``sclk`` phases and for 20 ns, and 1 ns pulses every third edge.
+       The alarm must rise after each of them and stay until it is cleared.
    * - ``safety_reset``
      - ``srst_n`` at each word of a status packet, during pixel traffic and
        at each point of the alarm handshake, with a request in the first
@@ -142,16 +146,26 @@ Runs
    * - ``order``
      - A 2048-pixel frame followed at once by a 1280-pixel frame of another
        context, a 20,000-cycle gap after the test rows, and the next frame's
-       valid low for 10,000 cycles after its first beat.
+       valid low for 10,000 cycles after its first beat. One-line frames
+       behind another frame's slot: 2048-pixel frames of 1, 2, 1 and 2 lines
+       back to back, a frame of one beat (padded to four) and a 4-beat
+       one-line frame of another context each right behind a one-line
+       2048-pixel frame, and four one-line 2048-pixel frames back to back.
    * - ``loads``
      - From all-ones contents, the status of every context before the first
        frame. Grid and stored-row loads right behind a frame whose test rows
        read them, with the output stalled for 600 cycles from points before,
        during and after the injection.
 
-Every run that completes a slot prints ``selftest_cycles``, measured as the
-interface document's timing section defines it, on slots run with the output
-ready held high. The alarm must stay low in every slot whose golden set matches.
+Every run that completes a slot measures ``selftest_cycles`` on each slot run
+with the output ready held high, as the interface document's timing section
+defines it. The bench prints the figure of every such slot and fails the run
+when one exceeds the specification's 4,400 cycles, and prints the worst as
+``FIGURE selftest_cycles``. A run that starts the ``frame_cycles`` count must
+also finish it. The alarm must stay low in every slot whose golden set matches.
+The source keeps ``pix_in_valid`` high and its beat unchanged until the
+transfer, so the bench accepts a ``pix_in_ready`` that is low only for a beat
+with ``pix_in_eof``.
 
 
 Where requests meet
@@ -237,6 +251,45 @@ expected pixels, signatures and status words come from the model in each case.
        error word after at most two more words, unless its last word was
        already presented. Every other request, and the new one, gets the
        complete packet, the new one within 5,000 cycles.
+
+
+Safety port alone
+-----------------
+
+The testbench ``ife_safety_port_tb`` in ``tb/ife_safety_port_tb.sv`` runs two
+copies of ``ife_safety_port``, A and B, with the same stimulus. ``make
+port-bench`` builds and runs it, and ``make ci`` includes it. It is not part of
+the sign-off bench, because it writes into the port's flops, which the
+synthesized netlist no longer has. Each copy has a small model of the main side
+that answers a status request with three words, each under its own four-phase
+handshake. Like the compare, the model is reset at ``clk`` edges while the
+main reset is asserted, and takes no request afterwards until it has seen the
+request low. The safety side takes each word at the third edge at which it is
+presented.
+
+In each trial a request is raised, and the main reset rises 100 ps before
+``sclk`` edge k for A and 100 ps after it for B. Right after edge k the bench
+copies one flop of A into B, as if that flop alone had seen the reset at edge
+k. The flops are ``state``, ``request_ready``, ``response_valid``,
+``status_request``, ``sfy_rsp_data``, ``sfy_rsp_last`` and
+``response_acknowledge``. A trial copies one of them, or every one but one, or
+none. The reset is held for six edges and released as the reset synchronizer
+releases it. For every k from the request's edge to two edges after the packet
+ends without a reset (34 edges), and every set of flops, 510 trials in all,
+both copies must:
+
+* send only words that their main side offered, in order, with at most two
+  after the reset, and end the cut packet with the error word and
+  ``sfy_rsp_last``;
+* raise ``sfy_req_ready`` within 50 ``sclk`` edges of the release, with no
+  packet open;
+* answer the next request with the three words of a new packet.
+
+The trials put the port in every state that a packet passes through at edge k:
+a request taken at k, waiting for a word, a word presented, transferred or
+acknowledged, and idle again. The bench fails when one of the first four did
+not occur, and prints its failures by state and by the set of flops copied.
+It runs in under a second.
 
 
 Figures
@@ -328,9 +381,10 @@ What the bench does not cover
   after a main reset. ``pix_in_ready`` and ``pix_out_valid`` after a main
   reset, and ``sfy_req_ready`` and ``sfy_rsp_valid`` after a safety reset, are
   held low only up to the first edge after the release.
-* The bench does not check that ``sfy_req_ready`` rises again by any given
-  edge after a main reset, only that a request is answered within 5,000
-  cycles.
+* The sign-off bench does not check that ``sfy_req_ready`` rises again by
+  any given edge after a main reset, only that a request is answered within
+  5,000 cycles. The bound of 50 ``sclk`` edges is checked only on the safety
+  port alone.
 * Gate-level simulation has run on the synthesized netlist and on the placed
   scan netlist of the frozen RTL (run record 008), each of the twelve runs from
   three random starts and from all ones, without delays. It has not yet run on

@@ -1000,6 +1000,28 @@ def main_reset():
         s.resume(True)
         s.mode()
         check_after("frame")
+
+    # The trigger fires at the falling clk edge after edge E - 1, 471 ps ahead of E at the 943 ps period, where E
+    # is the edge that ends the compare, 4W + 1 after the frame's last beat on pix_out. The alarm must rise for
+    # every reset from E on, also one that comes before the safety domain has sampled the request.
+    s.label("rst_n right after the compare of a mismatching one-line frame")
+    width = 8
+    s.write(3, m.CONTROL, 0x1)
+    s.load_golden(3, s.golden_for(3, width, corrupt=(4, 0, 29)))
+    sweeps = [(shift_ps, 100, 20_000, range(21)) for shift_ps in (0, 1250, 1250, 1250)]
+    sweeps.append((1300, 600, 1000, range(0, 21, 3)))
+    for shift_ps, after_ps, width_ps, offsets in sweeps:
+        if shift_ps:
+            s.shift(shift_ps)
+        for offset in offsets:
+            s.label(f"rst_n for {width_ps} ps from {after_ps} ps after edge E + {offset}, sclk shifted by {shift_ps} ps")
+            s.write(3, m.CONTROL, 0x1)
+            s.command(3, m.command_word(m.OP_COMMIT))
+            s.reset(True, AFTER_EOF, 4 * width + offset, delay_ps=471 + after_ps, width_ps=width_ps)
+            s.frame(3, width, 1, 0x300 + offset)
+            s.resume(True)
+            s.wait()
+            s.clear()
     return s
 
 
@@ -1195,6 +1217,32 @@ def order():
     s.wait()
     s.request(0)
     s.request(1)
+
+    # A one-line frame ends long before the previous frame's slot, and its own slot must still end in time
+    s.label("2048-pixel frames of 1, 2, 1 and 2 lines back to back")
+    for k, lines in enumerate((1, 2, 1, 2)):
+        s.frame(0, 512, lines, 10 + k)
+    s.wait()
+    s.request(0)
+
+    s.label("short frames right behind a one-line 2048-pixel frame")
+    short = [0x1, 0, 0, 0x01000100, 0x01000100, 0x88, 0x3FFF, 0, 0x6E25 << 16 | 0b00_11_01_10, 1]
+    s.configure(2, short)
+    s.load_golden(2, s.golden_for(2, 4))
+    s.frame(0, 512, 1, 20)
+    s.run(2, 1, 0, 0, 21, sof=True, eol=True, eof=True)
+    s.frame(0, 512, 1, 22)
+    s.frame(2, 4, 1, 23)
+    s.wait()
+    s.request(2)
+
+    s.label("one-line 2048-pixel frames back to back")
+    for k in range(4):
+        s.frame(0, 512, 1, 30 + k)
+    s.frame(2, 4, 1, 34)
+    s.wait()
+    s.request(0)
+    s.request(2)
     return s
 
 

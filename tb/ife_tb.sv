@@ -10,6 +10,7 @@ module ife_tb;
   localparam int MAX_REQUESTS = 1024;
   localparam int WATCHDOG_CYCLES = 60000;
   localparam int ANSWER_CYCLES = 5000;
+  localparam int SLOT_CYCLES = 4400;
 
   // Record kinds
   localparam int K_HEADER = 'h01;
@@ -622,6 +623,11 @@ module ife_tb;
       slots_measured++;
       if (cycles > selftest_max)
         selftest_max = cycles;
+      $display("INFO selftest_cycles %0d for frame %0d (ctx %0d, %0dx%0d)", cycles, frame, exp_ctx[frame], width,
+               exp_lines[frame]);
+      if (cycles > SLOT_CYCLES)
+        fail($sformatf("frame %0d (ctx %0d, %0dx%0d): compare ended %0d cycles after its last beat was accepted, limit %0d",
+                       frame, exp_ctx[frame], width, exp_lines[frame], cycles, SLOT_CYCLES));
     end
     if (exp_flags[frame][1] && alarm_state == A_EXPECTED) begin
       alarm_t0 = edge_index + 4 * width - 2;
@@ -1503,6 +1509,8 @@ module ife_tb;
       fail("sfy_alarm left high at the end of the run");
     if (phase_next < alarm_phases)
       fail($sformatf("alarm measured at %0d of %0d sclk phases", phase_next, alarm_phases));
+    if (measure_start >= 0 && frame_cycles < 0)
+      fail("frame_cycles not measured: no frame's first beat followed the measured frame");
     finish_run();
   end
 
