@@ -575,6 +575,11 @@ module ife_compare
     end else if (safety_reset_seen) begin
       reply_state      <= REPLY_SETTLE;
       response_request <= 1'b0;
+    end else if (reply_state != REPLY_SETTLE && reply_state != REPLY_IDLE && !status_request_seen) begin
+      // The safety port drops its request when a main reset ends the packet there, which it sees
+      // two sclk edges late, so a short reset can leave us answering a packet already ended
+      reply_state      <= REPLY_IDLE;
+      response_request <= 1'b0;
     end else begin
       case (reply_state)
         REPLY_SETTLE: begin
@@ -650,10 +655,8 @@ module ife_compare
             end
           end
         end
+        // REPLY_DONE waits for the request to fall, which the branch above takes
         default: begin
-          if (!status_request_seen) begin
-            reply_state <= REPLY_IDLE;
-          end
         end
       endcase
     end

@@ -127,7 +127,7 @@ module ife_safety_port
       status_ctx           <= '0;
       response_acknowledge <= 1'b0;
     end else begin
-      request_ready <= state == PORT_IDLE && !take && !main_reset_seen && !draining;
+      request_ready <= state == PORT_IDLE && !take && !main_reset_seen && !draining && !response_request_seen;
 
       case (state)
         PORT_IDLE: begin

@@ -128,6 +128,7 @@ module ife_safety_port_tb;
     int          serial = 0;
     logic [32:0] offered [$];
 
+    // Main side, whose response word outlives its reset as the compare's does
     always @(posedge clk) begin
       if (main_side_reset) begin
         request_seen_1     <= 1'b0;
@@ -137,8 +138,6 @@ module ife_safety_port_tb;
         armed              <= 1'b0;
         phase              <= 0;
         response_request   <= 1'b0;
-        response_data      <= '0;
-        response_last      <= 1'b0;
       end else begin
         request_seen_1     <= status_request;
         request_seen_2     <= request_seen_1;

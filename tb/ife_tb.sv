@@ -267,12 +267,15 @@ module ife_tb;
   bit main_reset_before_clk = 1'b0;
   bit safety_reset_before_sclk = 1'b0;
 
-  // The safety port keeps running through a main reset. sfy_req_ready may still be high at the first sclk edge
-  // after rst_n falls, and must then stay low up to and including the third sclk edge after rst_n rises, because
-  // the safety side's copy of the main reset releases at the second and ready can only follow it.
-  bit main_fall_before_sclk = 1'b0;
+  // The safety port keeps running through a main reset, which it sees through a two-stage synchronizer.
+  // sfy_req_ready may still be high at the first three sclk edges after rst_n falls, and must then stay low up to
+  // and including the fifth sclk edge after rst_n rises. A request taken at one of those three edges gets the error
+  // word alone, presented by the fourth edge.
+  bit main_episode = 1'b0;
   bit main_hold_sclk = 1'b0;
-  int main_release_sclk_edges = 3;
+  bit main_error_word_due = 1'b0;
+  int main_fall_sclk_edges = 0;
+  int main_release_sclk_edges = 0;
 
   // Helpers
 
@@ -441,15 +444,21 @@ module ife_tb;
     bit main_hold;
     safety_in_reset = safety_reset_before_sclk;
     safety_reset_before_sclk = !srst_n;
-    first_after_main_reset = main_fall_before_sclk;
     main_hold = main_hold_sclk;
-    main_fall_before_sclk = 1'b0;
-    if (first_after_main_reset)
-      main_hold_sclk = 1'b1;
-    if (rst_n && main_release_sclk_edges < 3)
-      main_release_sclk_edges++;
-    if (main_release_sclk_edges >= 3)
-      main_hold_sclk = 1'b0;
+    if (main_episode) begin
+      main_fall_sclk_edges++;
+      if (rst_n)
+        main_release_sclk_edges++;
+    end
+    first_after_main_reset = main_episode && main_fall_sclk_edges <= 3;
+    main_hold_sclk = main_episode && main_fall_sclk_edges >= 3 && main_release_sclk_edges < 5;
+    if (main_episode && main_fall_sclk_edges == 4 && main_error_word_due) begin
+      main_error_word_due = 1'b0;
+      if (!safety_in_reset && !sfy_rsp_valid)
+        fail("error word not presented by the fourth sclk edge after rst_n falls, for a request taken before it");
+    end
+    if (main_episode && main_fall_sclk_edges >= 3 && main_release_sclk_edges >= 5)
+      main_episode = 1'b0;
     if (!srst_n)
       safety_reset_edges++;
     else
@@ -461,7 +470,7 @@ module ife_tb;
         fail("sfy_rsp_valid high at an sclk edge where the safety port is in reset");
     end
     if (main_hold && sfy_req_ready)
-      fail("sfy_req_ready high at an sclk edge after the first of a main reset, before the fourth after rst_n rises");
+      fail("sfy_req_ready high at an sclk edge after the third of a main reset, up to the fifth after rst_n rises");
     if (error_word_due && !safety_in_reset && !sfy_rsp_valid)
       fail("error word not presented at the sclk edge after the request it answers");
     error_word_due = 1'b0;
@@ -485,8 +494,10 @@ module ife_tb;
   always @(negedge rst_n) begin
     main_reset_before_clk = 1'b1;
     main_release_sclk_edges = 0;
-    if (!main_hold_sclk)
-      main_fall_before_sclk = 1'b1;
+    if (!main_episode) begin
+      main_episode = 1'b1;
+      main_fall_sclk_edges = 0;
+    end
     #(0.0001);
     reset_levels();
   end
@@ -506,7 +517,7 @@ module ife_tb;
     if (!rst_n && pix_out_valid)
       fail("pix_out_valid high while rst_n is asserted");
     if (main_hold_sclk && sfy_req_ready)
-      fail("sfy_req_ready high after the first sclk edge of a main reset, before the fourth after rst_n rises");
+      fail("sfy_req_ready high after the third sclk edge of a main reset, before the sixth after rst_n rises");
     if (!srst_n && sfy_req_ready)
       fail("sfy_req_ready high while srst_n is asserted");
     if (!srst_n && sfy_rsp_valid)
@@ -1010,7 +1021,8 @@ module ife_tb;
     end
   end
 
-  // A request taken at the first sclk edge after rst_n falls gets the error word alone, whatever the model's packet.
+  // A request taken at one of the first three sclk edges after rst_n falls gets the error word alone, whatever the
+  // model's packet.
   task automatic request_taken(input bit in_main_reset);
     int id;
     id = req_current;
@@ -1022,10 +1034,12 @@ module ife_tb;
       fail($sformatf("status request for ctx %0d accepted before the previous packet's last word", req_ctx[id]));
     req_state[id] = 2;
     req_error_alone[id] = in_main_reset;
-    error_word_due = in_main_reset || req_first[id] == ERROR_PACKET;
+    error_word_due = !in_main_reset && req_first[id] == ERROR_PACKET;
+    if (in_main_reset)
+      main_error_word_due = 1'b1;
     if (trace)
       $display("TRACE %t cycle %0d: request %0d for ctx %0d accepted%s", $realtime, cycle, id, req_ctx[id],
-               in_main_reset ? " at the first sclk edge of a main reset" : "");
+               in_main_reset ? " at one of the first three sclk edges of a main reset" : "");
     req_open.push_back(id);
     requests_accepted_total++;
   endtask
@@ -1077,7 +1091,7 @@ module ife_tb;
     packets_checked++;
     if (req_error_alone[id]) begin
       packets_refused++;
-      where = {where, ", taken at the first sclk edge of a main reset"};
+      where = {where, ", taken at one of the first three sclk edges of a main reset"};
     end
     if (first == ERROR_PACKET || req_error_alone[id]) begin
       if (n != 1 || rsp_words[0] != 32'hFFFF_FFFF)
