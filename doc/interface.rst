@@ -651,8 +651,11 @@ the alarm again, so no mismatch is lost.
 ``pix_in_ready`` rises after the third ``clk`` edge after ``rst_n`` rises.
 ``sfy_req_ready`` rises after the fifth ``sclk`` edge after ``rst_n`` rises if
 the port is idle. After a safety reset it rises after the sixth ``sclk`` edge
-after ``srst_n`` rises, or later if the safety port has not yet seen the main
-side's response request low. The first transfer after a reset is accepted as
+after ``srst_n`` rises. In both cases it rises later if the safety port has not
+yet seen the main side's response request low, which happens when a pulse
+shorter than about two ``sclk`` periods lets the main side start answering a
+request that the reset then ends with the error word. The main side drops such
+a packet once it sees the status request low. The first transfer after a reset is accepted as
 soon as the port's ready rises, so it can happen at the next edge. A valid
 input that is high in the first cycle after the reset port is released simply
 waits for ready.
