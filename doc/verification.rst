@@ -30,15 +30,15 @@ moment since the previous edge, and none of these outputs may then be high at
 that edge. This covers pulses that fall between two edges and the first edge
 after a release.
 
-The safety port is not reset by ``rst_n`` and keeps answering, so a main reset
-is judged differently there. ``sfy_req_ready`` may still be high at the first
-``sclk`` edge after ``rst_n`` falls. From then on it must be low at every
-moment, up to and including the third ``sclk`` edge after ``rst_n`` rises,
-since the interface document allows the first transfer after a release at the
-fourth edge at the earliest. A request taken at that first edge must get the
-error word alone, with ``sfy_rsp_last`` set, presented at the next ``sclk``
-edge, and no other word. The error word for a context of 12 to 15 must also
-come at the next edge.
+The safety port is not reset by ``rst_n`` and keeps answering, and it sees the
+main reset through a two-stage synchronizer, so a main reset is judged
+differently there. ``sfy_req_ready`` may still be high at the first three
+``sclk`` edges after ``rst_n`` falls. From the third on it must be low at every
+moment, up to and including the fifth ``sclk`` edge after ``rst_n`` rises. A
+request taken at one of those three edges must get the error word alone, with
+``sfy_rsp_last`` set, presented by the fourth ``sclk`` edge after ``rst_n``
+falls, and no other word. The error word for a context of 12 to 15 must come
+at the edge after the request.
 
 Most runs start from zeros in every flop and memory that no reset touches.
 The ``status`` run starts from random contents and the ``loads`` run from all
@@ -242,11 +242,11 @@ expected pixels, signatures and status words come from the model in each case.
      - The same steps with ``rst_n`` pulses of 1 ns, and pulses of 20
        cycles that start 0.25 to 3.25 ns after a request is raised at an
        ``sclk`` falling edge.
-     - ``sfy_req_ready`` is high at no ``sclk`` edge from the second after
-       ``rst_n`` falls to the third after it rises. A request can be taken
-       at the first edge when the pulse starts before the rising edge that
-       follows the request, or when the pulse ends before that edge and the
-       new request is raised at once. It gets the error word alone, also
+     - ``sfy_req_ready`` is high at no ``sclk`` edge from the fourth after
+       ``rst_n`` falls to the fifth after it rises. A request can be taken
+       at one of the first three edges when the pulse starts before the
+       rising edge that follows the request, or when the pulse ends before
+       that edge and the new request is raised at once. It gets the error word alone, also
        while ``rst_n`` is still low. A packet already taken ends with the
        error word after at most two more words, unless its last word was
        already presented. Every other request, and the new one, gets the
@@ -263,7 +263,7 @@ the sign-off bench, because it writes into the port's flops, which the
 synthesized netlist no longer has. Each copy has a small model of the main side
 that answers a status request with three words, each under its own four-phase
 handshake. Like the compare, the model is reset at ``clk`` edges while the
-main reset is asserted, and takes no request afterwards until it has seen the
+main reset is asserted, keeps its response word through the reset, and takes no request afterwards until it has seen the
 request low. The safety side takes each word at the third edge at which it is
 presented.
 
@@ -313,10 +313,9 @@ Figures in the README name the run that gave them.
 Mutants and coverage
 --------------------
 
-Sign-off's mutant check catches 28 of 30 mutants over all modules and 20 of 20
+Sign-off's mutant check catches 28 of 30 mutants over all modules and 19 of 20
 in control logic, and all runs together cover more than 90% of the lines and
-branches. Two mutants of the current draw survive, and an earlier draw kept a
-third:
+branches (98.9% and 98.6%). Three mutants of the current draw survive:
 
 * The lost reset of a parameter bank in the noise filter's window. After a reset
   the pipe is empty, and a frame's first beat reloads the bank in the same edge
@@ -334,7 +333,9 @@ The first two were argued from the RTL and confirmed by running every bench run
 with the mutant applied by hand; that is evidence, not a proof.
 
 The reset checks at the ports were tried the same way, each with all twelve
-runs:
+runs, on the RTL of release 1.0 (commit e384ed4). The last two rows concern
+the safety port's handling of a main reset, which has changed since, and were
+not repeated on the current RTL:
 
 .. list-table::
    :header-rows: 1
