@@ -261,19 +261,21 @@ ir-estimate: build/place/ife.odb
 
 # Project checks
 # What sign-off does not measure, judged on CHECK_DB: scan shift, unknowns after reset, SLVT
-# share, skew, utilization, derates, clock layers and the reserved M7 tracks. make check-NAME
-# runs one, writes build/checks/NAME.rpt and prints its CHECK line; a check that stops before
-# its verdict fails. make bad-NAME runs it on a faulty copy of its input and passes only when
-# the check fails there.
+# share, skew, utilization, derates, clock layers, clock transitions at SS and FF and the
+# reserved M7 tracks. make check-NAME runs one, writes build/checks/NAME.rpt and prints its CHECK
+# line; a check that stops before its verdict fails. make bad-NAME runs it on a faulty copy of
+# its input and passes only when the check fails there.
 CHECK_DB ?= build/finish/ife.odb
 SCAN_DB ?= build/scan/ife.odb
 CHAINS ?= build/scan/chains.txt
-CHECK_NAMES = scan_shift xprop slvt_share skew utilization derates clock_layers reserved_m7 lef_m7
+CHECK_NAMES = scan_shift xprop slvt_share skew utilization derates clock_layers clock_slew reserved_m7 lef_m7
 CHECK_TIMEOUT = timeout 900
 
-# The skew check estimates parasitics from placement unless given a SPEF for each corner.
+# The skew check estimates parasitics from placement unless given a SPEF for each corner. The
+# clock transition check fails without them, unless CLOCK_SLEW_ESTIMATE=1 asks for estimates.
 SPEF_SS ?=
 SPEF_FF ?=
+CLOCK_SLEW_ESTIMATE ?= 0
 SIM_MODELS = build/checks/cells.v flow/checks/clock_gate.v build/checks/fakeram.v
 
 checks:
@@ -337,6 +339,10 @@ run-slvt_share run-utilization run-clock_layers run-reserved_m7: run-%:
 run-skew:
 	CHECK_DB=$(CHECK_DB) SPEF_SS=$(SPEF_SS) SPEF_FF=$(SPEF_FF) SKEW_DIR=build/checks/skew CHECK_REPORT=build/checks/skew.rpt $(CHECK_TIMEOUT) tclsh flow/checks/skew.tcl
 
+run-clock_slew:
+	CHECK_DB=$(CHECK_DB) SPEF_SS=$(SPEF_SS) SPEF_FF=$(SPEF_FF) CLOCK_SLEW_ESTIMATE=$(CLOCK_SLEW_ESTIMATE) CLOCK_SLEW_DIR=build/checks/clock_slew \
+	  CHECK_REPORT=build/checks/clock_slew.rpt $(CHECK_TIMEOUT) tclsh flow/checks/clock_slew.tcl
+
 run-derates:
 	SDC_DIR=constraints DERATE_DIR=build/checks/derates CHECK_REPORT=build/checks/derates.rpt $(CHECK_TIMEOUT) tclsh flow/checks/derates.tcl
 
@@ -379,6 +385,11 @@ run-bad-utilization: build/checks/bad/utilization.odb
 
 run-bad-skew: build/checks/bad/skew.odb
 	CHECK_DB=$< SKEW_DIR=build/checks/bad/skew CHECK_REPORT=build/checks/bad/skew.rpt $(CHECK_TIMEOUT) tclsh flow/checks/skew.tcl
+
+# The faulty copy keeps every net, so it is read with the given SPEFs, or else with estimates.
+run-bad-clock_slew: build/checks/bad/clock_slew.odb
+	CHECK_DB=$< SPEF_SS=$(SPEF_SS) SPEF_FF=$(SPEF_FF) CLOCK_SLEW_ESTIMATE=1 CLOCK_SLEW_DIR=build/checks/bad/clock_slew \
+	  CHECK_REPORT=build/checks/bad/clock_slew.rpt $(CHECK_TIMEOUT) tclsh flow/checks/clock_slew.tcl
 
 run-bad-derates: build/checks/bad/constraints/func.sdc
 	SDC_DIR=$(<D) DERATE_DIR=build/checks/bad/derates CHECK_REPORT=build/checks/bad/derates.rpt $(CHECK_TIMEOUT) tclsh flow/checks/derates.tcl

@@ -125,6 +125,34 @@ switch $::env(FAULT) {
     $clock_pin connect $net
     puts "[$flop getName] is clocked through eight more buffers"
   }
+  clock_slew {
+    # The leaf buffer with the most register clock pins becomes the kit's weakest hold buffer,
+    # which leaves its leaf net far over 45 ps. The nets stay as they were, so a SPEF of the
+    # checked database still fits the copy.
+    set buffer NULL
+    set most 0
+    foreach inst [$block getInsts] {
+      if {![string match BUF* [[$inst getMaster] getName]]} continue
+      set net [[$inst findITerm Y] getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+      set registers 0
+      foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "CLK" && [string match {*DF[FH]*} [[[$iterm getInst] getMaster] getName]]} {
+          incr registers
+        }
+      }
+      if {$registers > $most} {
+        set buffer $inst
+        set most $registers
+      }
+    }
+    if {$buffer eq "NULL"} {
+      error "no clock buffer drives a register"
+    }
+    set master [[$buffer getMaster] getName]
+    $buffer swapMaster [$db findMaster HB1xp67_ASAP7_75t_L]
+    puts "[$buffer getName] is now HB1xp67_ASAP7_75t_L in place of $master, driving $most register clock pins"
+  }
   default {
     error "no fault named $::env(FAULT)"
   }

@@ -185,7 +185,8 @@ only when the content of its inputs changes. `make checks` runs the project's
 own checks on a database (`CHECK_DB`, by default the routed one): scan shift
 through all nine chains, a four-state reset simulation in Icarus, SLVT share,
 skew, utilization as planned, derates per corner, clock-net layers, the
-reserved M7 tracks and the abstract's M7 obstructions. `make checks-bad` runs each of them on a faulty copy of
+transition of every clock pin against 45 ps at SS and FF on each corner's
+SPEF, the reserved M7 tracks and the abstract's M7 obstructions. `make checks-bad` runs each of them on a faulty copy of
 its input, where each must fail. `python3 model/gen_cases.py` regenerates the
 bench's scripts.
 
