@@ -1,4 +1,4 @@
-# Post-route ECO: hold repair at FF and SS on extracted parasitics, then incremental routing
+# Post-route ECO: transition and hold repair at FF and SS on extracted parasitics, then incremental routing
 
 set timing_corners {SS FF}
 source flow/scripts/session.tcl
@@ -117,10 +117,32 @@ report_timing_summary "after the transition repair, new nets with placement esti
 set stronger {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12_ASAP7_75t_L
   BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
   BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+# The timer looks up the clock-path limit of set_max_transition only on ideal clocks, so on the
+# built trees it holds clock pins to the 70 ps data limit. The clock nets' input pins are
+# therefore compared with 45 ps here as well.
+proc clock_slew_violators {} {
+  sta::worst_slack_cmd max
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set slew [get_property $pin slew_max]
+      if {$slew > $::automotive::max_transition_clock} {
+        lappend pins [list [get_full_name $pin] $::automotive::max_transition_clock $slew]
+      }
+    }
+  }
+  return $pins
+}
+puts "ECO transitions: [llength [clock_slew_violators]] clock pins over\
+  $::automotive::max_transition_clock ps after detailed route"
+
 set strengthened [dict create]
 foreach round {1 2 3} {
   set resized [dict create]
-  foreach entry [slew_violators] {
+  foreach entry [concat [slew_violators] [clock_slew_violators]] {
     set pin [get_pins -quiet [lindex $entry 0]]
     if {![llength $pin] || [get_property $pin direction] ne "input"} continue
     set iterm [sta::sta_to_db_pin $pin]
@@ -144,6 +166,11 @@ set left [slew_violators]
 puts "ECO transitions: [llength $left] pins over their limit after the repair, new nets with placement estimates"
 foreach entry $left {
   puts "  [lindex $entry 0] [lindex $entry 2] ps (limit [lindex $entry 1])"
+}
+set left [clock_slew_violators]
+puts "ECO transitions: [llength $left] clock pins over $::automotive::max_transition_clock ps after the repair"
+foreach entry [lrange $left 0 39] {
+  puts "  [lindex $entry 0] [lindex $entry 2] ps"
 }
 report_timing_summary "after the clock drivers, new nets with placement estimates"
 
