@@ -108,8 +108,8 @@ switch $::env(FAULT) {
     puts "[$net getName] has 20 um of M3"
   }
   skew {
-    # Eight buffers go in front of the clock pin of the register behind sfy_rsp_valid.
-    set flop [driving_flop sfy_rsp_valid]
+    # Eight buffers go in front of the clock pin of the register behind sfy_alarm.
+    set flop [driving_flop sfy_alarm]
     set clock_pin [$flop findITerm CLK]
     set net [$clock_pin getNet]
     lassign [$flop getLocation] x y
