@@ -10,8 +10,8 @@ compares those with golden values, so that a fault in the live datapath raises
 `sfy_alarm` on the safety island's clock within a fixed slot. The block is built
 flat in ASAP7 at 1.06 GHz (943 ps) with automotive derates.
 
-**Status: release 1.0, not signed off.** The RTL is frozen at commit
-e384ed4. Release 1.0 is the finished database of run 018 (run record 017):
+**Status: release 1.0, not signed off; the RTL has changed since.** Release
+1.0 was built from the RTL of commit e384ed4. Release 1.0 is the finished database of run 018 (run record 017):
 `make signoff SIGNOFF_FLAGS=--record` at commit f700ca3, with the post-route
 ECO part of the default flow, on the build folder of run record 016, whose
 stages through the detailed route were reused unchanged (run 016 is
@@ -27,14 +27,29 @@ static drop, the routing and the other checks of `signoff` pass.
 The block is not signed off. Its misses, each in `signoff/pending` after three
 attempts, with the best figure and its cause:
 
-- Clock transitions: 10 of 16,512 clock pins over 45 ps at TT, worst 63.4 ps
-  (SS and FF pass), on three gated leaf nets of the context banks whose
-  global-route guides detour where M2 to M4 are full.
+- Clock transitions: 10 of 16,512 clock pins over 45 ps at TT, worst 63.4 ps,
+  on three gated leaf nets of the context banks whose global-route guides
+  detour where M2 to M4 are full. Clock pins were not judged against 45 ps at
+  SS and FF on that database: the timer holds propagated clock pins to the
+  70 ps data limit, and the sign-off item judges TT only.
 - Skew (own check): 105.8 ps at SS against 80 ps, from the late tail behind
   the clock gates of the context banks and MISRs.
 - Clock layers (own check): 317.2 um of trunk wire on 158 of 815 trunk nets
   off M5 to M7, runs that the detailed router lays on M4 beneath their M6
   guides (run record 013).
+
+Since release 1.0 the RTL has changed at commits 1229800, 5d63d3e and d5e9681
+to mend three faults, each with a bench test that fails on release 1.0's RTL
+(`doc/verification.rst`): an alarm request raised by a compare that ended just
+before a main reset was withdrawn, so the mismatch raised no alarm; the
+safety port branched on the main reset's asynchronous assertion, so a reset
+close to an `sclk` edge could lock `sfy_req_ready` low; and a frame of one
+2048-pixel line behind another frame's slot had its last beat taken about 500
+cycles before its slot could start (4,709 cycles against 4,400). The ECO stage
+now also compares clock pins with 45 ps (commit 4a2ecbe), and the own check
+`clock_slew` judges them at SS and FF. The layout figures in this README are
+release 1.0's, of the old RTL. The layout of the current RTL is run 021 (run
+record 021), built from an empty build folder.
 
 The closing run (run 020, run record 020: `make signoff SIGNOFF_FLAGS=--record`
 on a clean clone of commit 01cdfbb from an empty build folder) rebuilt the
@@ -53,9 +68,10 @@ route 79.2 minutes at a peak of 37.3 GB, run 018), so the default `make signoff`
 not yet timed as a whole, is estimated at about five and a half hours. The
 placement still packs the logic band to a density of 0.6 while the north
 strip stays empty, and a trial at 0.5 lost 51 ps of setup at global route
-(run record 016). CI (`.ci/run`) on a clean clone of commit 539f1b2, with an
-empty HOME and no other environment than the PATH, passed in 9.7 minutes
-(579 s) on this machine while other runs shared it, within its 20-minute aim.
+(run record 016). CI (`.ci/run`) on a clean clone of commit d42c35b, with an
+empty HOME and no other environment than the PATH, passed in 10.0 minutes
+(601 s) on this machine beside run 021's global route, within its 20-minute
+aim.
 
 ![Routed layout of the frozen RTL: twelve macros in one south row, logic above them, pins on the west, east and north edges](runs/routed.png)
 
@@ -75,12 +91,12 @@ unchanged, taken through the post-route ECO, finished, and signed off with
 
 | Target (specification) | Measured | Where from |
 |---|---|---|
-| Frame period of a 2048x1536 frame, at most 790,000 cycles | 789,504 | bench run `test=workload`, whole run of run 018 (run record 017: `make signoff` at f700ca3 on the route of run 016) |
-| Self-test slot, at most 4,400 cycles after the last input pixel | 4,197 (worst over all runs) | bench, whole run of run 018 (run record 017: `make signoff` at f700ca3 on the route of run 016) |
-| Alarm within 27 cycles of the last test pixel at tap 4 | 20, the worst over sixteen sclk phases of the `alarm` run (a hand sweep of 500 phases gives 20 too) | whole run of run 018 (run record 017: `make signoff` at f700ca3 on the route of run 016) |
+| Frame period of a 2048x1536 frame, at most 790,000 cycles | 789,504 (release 1.0: the same) | run `test=workload` of the bench of the current RTL: `signoff run signoff/ife.toml --only lock,design,bench,mutants,coverage` at d5e9681 (run record 021) |
+| Self-test slot, at most 4,400 cycles after the last input pixel | 4,139, the worst over all runs, each slot checked against 4,400 (release 1.0: 4,197 over the runs of its bench, and 4,709 for a one-line 2048-pixel frame behind another frame's slot, which its bench did not play) | bench of the current RTL: `signoff run signoff/ife.toml --only lock,design,bench,mutants,coverage` at d5e9681 (run record 021) |
+| Alarm within 27 cycles of the last test pixel at tap 4 | 20, the worst over sixteen sclk phases of the `alarm` run (on release 1.0's RTL a hand sweep of 500 phases gave 20 too) | bench of the current RTL: `signoff run signoff/ife.toml --only lock,design,bench,mutants,coverage` at d5e9681 (run record 021) |
 | Main clock 943 ps at SS with OCV, aging and 28 ps uncertainty | routed and extracted: setup passes at every corner in both modes, +11.6 ps at SS on noise_filter.window.window_pixels[98] to noise_filter.pixel[2].kernel.weight1[21] (run 016: +12.2 ps); the shift mode, with the resets held by case analysis, passes setup and recovery (+595.2 ps at SS) | whole run of run 018 (run record 017: `make signoff` at f700ca3 on the route of run 016) |
 | Hold at FF, 8 ps uncertainty | routed and extracted: passes at every corner in both modes, +1.8 ps at FF (compare.reply_read_data[126] to compare.captured_write_data_q[65]) and +4.8 ps at SS (scan_in[7] to context_banks.banks[5].black_a[0]). Run 017, before the ECO timed the changed cells' nets with estimates: -1.6 ps at FF on 3 endpoints | whole run of run 018 (run record 017: `make signoff` at f700ca3 on the route of run 016) |
-| Max transition 70 ps data, 45 ps clock | routed, after the post-route ECO: no data pin over 70 ps at any corner (worst 69.7 ps at SS at wire42954/A, 65.4 ps at TT, 67.4 ps at FF); 10 of 16,512 clock pins over 45 ps at TT, worst 63.4 ps at context_banks.banks[1].gain_b[23], open (clock nets detoured by the global route's guides). Run 016 without the ECO: 33 data pins over at SS, 5 at TT, 4 at FF; run 013: 378 | whole run of run 018 (run record 017: `make signoff` at f700ca3 on the route of run 016) |
+| Max transition 70 ps data, 45 ps clock | routed, after the post-route ECO: no data pin over 70 ps at any corner (worst 69.7 ps at SS at wire42954/A, 65.4 ps at TT, 67.4 ps at FF); 10 of 16,512 clock pins over 45 ps at TT, worst 63.4 ps at context_banks.banks[1].gain_b[23], open (clock nets detoured by the global route's guides); clock pins not judged against 45 ps at SS and FF in this run. Run 016 without the ECO: 33 data pins over at SS, 5 at TT, 4 at FF; run 013: 378 | whole run of run 018 (run record 017: `make signoff` at f700ca3 on the route of run 016) |
 | Clock skew within 80 ps | routed, with the SPEF: 105.8 ps at SS (widest of late and early spreads, SRAMs included; `make check-skew`), open (run 013: 106.4 ps). Three attempts at the clock-tree stage reached 88.7 to 95.3 ps there and were not kept (run 009); a placement at density 0.5 gave 78.5 ps at the clock tree but lost 51 ps of setup (run 016); padding the context banks' cells gave 94.7 ps against 119.7 with placement estimates and better timing at global route, not yet routed (run record 019) | whole run of run 018 (run record 017: `make signoff` at f700ca3 on the route of run 016); attempts in runs 009 and 016 |
 | SLVT at most 25% of instances | 5.6%, 7,337 of 130,146 cells (`make check-slvt_share`) | run 018 (finished database of `make signoff` at f700ca3, route of run 016) |
 | Scan shift through every chain; no unknown control output after reset | 9 of 9 chains shift, 16,504 flops; 0 of 485 samples unknown in Icarus | `make check-scan_shift`, `check-xprop` on run 018 (finished database of `make signoff` at f700ca3, route of run 016) |
@@ -89,8 +105,8 @@ unchanged, taken through the post-route ECO, finished, and signed off with
 | Clock routing above the leaf buffers on M5 to M7 | routed: 317.2 um of trunk wire off M5 to M7 on 158 of 815 trunk nets besides pin access (`make check-clock_layers` fails); open (run 016 before the ECO: 255.4 um; run 013: 261.7 um). The ECO's route reworks every work unit and lays trunk runs on M4 beneath their M6 guides as the main route does (run 013) | run 018 (finished database of `make signoff` at f700ca3, route of run 016); excerpts in `runs/017-reports.rst` |
 | Static drop within 2.5% per rail | VDD 0.89% (6.22 mV), VSS 1.35% (9.47 mV) with points over each pad, at 116.5 mW; 1.48% and 2.10% with one point a bump; passes (run 008, old grid: VSS 2.91%). SRAM power is the specification's figure, so these are estimates | whole run of run 018 (run record 017: `make signoff` at f700ca3 on the route of run 016) |
 | Planned size about 50,000 cells, BANDS 2 to 8 | 100,780 cells at BANDS=2 on this machine's Yosys 0.69 (101,134 at the freeze; first synthesis 106,207 at 2, 112,694 at 4, 125,180 at 8) | synthesis in whole run of run 018 (run record 017: `make signoff` at f700ca3 on the route of run 016); runs 001 and 008 |
-| Bench coverage 90% of lines and branches | 98.9% lines, 98.1% branches | whole run of run 011 (`make signoff ECO=0` at 69d52ce); passes again in whole run of run 018 (run record 017: `make signoff` at f700ca3 on the route of run 016) |
-| Mutants 85% of 30, 70% of 20 in control logic | 28 of 30, 20 of 20 | whole run of run 011 (`make signoff ECO=0` at 69d52ce); passes again in whole run of run 018 (run record 017: `make signoff` at f700ca3 on the route of run 016) |
+| Bench coverage 90% of lines and branches | 98.9% lines, 98.6% branches | bench of the current RTL: `signoff run signoff/ife.toml --only lock,design,bench,mutants,coverage` at d5e9681 (run record 021) |
+| Mutants 85% of 30, 70% of 20 in control logic | 28 of 30, 19 of 20 (three survivors, listed in `doc/verification.rst`) | bench of the current RTL: `signoff run signoff/ife.toml --only lock,design,bench,mutants,coverage` at d5e9681 (run record 021) |
 | `make signoff` from an empty build within 5 hours, detailed route under 40 GB | `make signoff ECO=0` 4 h 14 min, detailed route 97.9 min at 37.6 GB (run 016); the post-route ECO, now in the default flow, adds 87 min (its route 79.2 min at 37.3 GB, run 018), so the default `make signoff` from an empty build is about 5 h 40 min alone; timed as a whole in run 020 (clean clone of 01cdfbb, empty build, machine shared with other runs): 6 h 03 min, peak 39.4 GB; over the target | whole runs of runs 016, 018 and 020 |
 
 Worst paths of the same run, per mode and corner:
@@ -130,8 +146,12 @@ come from the finished database and whole run of run 018 (run record 017).
 ## RTL freeze
 
 The RTL was frozen at commit e384ed4, after the second review's cases and the
-register names for the equivalence checks (run record 004). From there on the
-RTL changes only as an ECO patch. The outline that 52% utilization gives on a
+register names for the equivalence checks (run record 004), and release 1.0
+was built from it. After the release it changed at commits 1229800, 5d63d3e
+and d5e9681 to mend three faults of the reset handling and of the last beat's
+hold. The changes reach the input stage's control and both reset crossings,
+so the layout is rebuilt from synthesis (run 021) rather than patched; no ECO
+script or patch of the release database exists. The outline that 52% utilization gives on a
 1.5:1 die with the frozen netlist is derived in `doc/plan.rst`: 303.37 x
 202.23 um, 61,351 um2.
 
@@ -167,10 +187,11 @@ It checks the automotive set-up against the installed kit, then runs
 `signoff run signoff/ife.toml --only lock,design,bench,mutants,coverage` beside
 synthesis and the flow through placement (stopping on an unconstrained
 endpoint, an unmatched constraint, an illegal macro or an unconnected supply),
-`signoff run --early` on the placed database, and the floorplan and scan check.
-On a clean clone of commit 539f1b2 with an empty HOME and no other
-environment than the PATH it passed in 9.7 minutes (579 s) on this machine
-while other runs shared it, within its 20-minute aim (8.2 minutes for commit
+`signoff run --early` on the placed database, the floorplan and scan check,
+and the safety port's own testbench (`make port-bench`).
+On a clean clone of commit d42c35b with an empty HOME and no other
+environment than the PATH it passed in 10.0 minutes (601 s) on this machine
+beside a layout run, within its 20-minute aim (8.2 minutes for commit
 158bd20 alone on the machine; 18.2 minutes for commit e06f728 on an earlier
 machine of the same kind).
 
