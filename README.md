@@ -49,7 +49,9 @@ cycles before its slot could start (4,709 cycles against 4,400). The ECO stage
 now also compares clock pins with 45 ps (commit 4a2ecbe), and the own check
 `clock_slew` judges them at SS and FF. The layout figures in this README are
 release 1.0's, of the old RTL. The layout of the current RTL is run 021 (run
-record 021), built from an empty build folder.
+record 021), built from an empty build folder; at this commit it has passed
+global route (no overflow, setup -3.8 ps and hold -17.8 ps at FF before the
+detailed route and the ECO) and is not signed off.
 
 The closing run (run 020, run record 020: `make signoff SIGNOFF_FLAGS=--record`
 on a clean clone of commit 01cdfbb from an empty build folder) rebuilt the
