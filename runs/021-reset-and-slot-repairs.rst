@@ -140,6 +140,89 @@ started at 20:44, beside the bench, CI and check runs of this record.
      - 22:57
      - 102 min (repair 97.4 min)
      - no overflow; setup -3.8 ps at SS, hold -5.6 ps at SS and -17.8 ps at FF (``rst_n`` to ``pix_out_valid``); 9,469 repair cells
+   * - detailed route
+     - 00:54
+     - 116.4 min
+     - 0 violations, peak 36.9 GB (27,159 violations after the first pass)
 
 ``pix_in_eof`` to ``pix_in_ready`` meets its budget at global route by 19.9 ps
 at SS with placement estimates, through one OA211 between the port buffers.
+
+Sign-off before the ECO
+-----------------------
+
+The ECO's route would have ended too late in this session for a whole
+sign-off run after it, so the route was also finished without the ECO
+(``make gds ECO=0`` on a copy of the build folder, 3 minutes) and signed off
+from the working folder: ``signoff run signoff/ife.toml --record``, 50 minutes,
+beside the ECO. Its figures are now ``runs/signoff.csv``::
+
+    SIGNOFF FAIL ife (not signed off): 25 passed; failed: slack, clocks, electrical;
+      not applicable: frozen, antenna, rebuilt, levels, faults, record
+    fail slew/func/SS: 20 pins over; worst place28129/A 0.07657 ns (at most 0.07)
+    fail hold/func/SS: -0.000758 ns, noise_filter.pixel[0].kernel.reciprocal3[0] to
+      misr[0].bank.band_misr[0].value[17]/SI; 1 of 34629 endpoints miss
+    fail pending/*: nothing fails under the pending row ife:clocks: remove the row
+
+The 20 data pins over 70 ps at SS and the one hold miss are what the ECO
+repairs (its log: 20 pins over their limit after detailed route, 0 after the
+repair, hold +2.1 ps at SS and +1.8 ps at FF with estimates). ``clocks`` fails
+only because its pending row no longer has anything to cover: the worst clock
+pin at TT is 34.6 ps, none over 45 ps, so the row was removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (run 018, after its ECO)
+     - Run 021 before its ECO
+   * - setup at SS
+     - +11.6 ps
+     - +6.8 ps
+   * - hold at SS, FF
+     - +4.8 ps, +1.8 ps
+     - -0.8 ps (1 endpoint), +1.5 ps
+   * - data pins over 70 ps at SS
+     - 0
+     - 20, worst 76.6 ps
+   * - clock pins over 45 ps at TT
+     - 10, worst 63.4 ps
+     - 0, worst 34.6 ps
+   * - clock pins over 45 ps at SS, FF (own check ``clock_slew``)
+     - not judged
+     - 9, worst 49.8 ps; 1, 45.6 ps
+   * - skew at SS (own check)
+     - 105.8 ps
+     - 89.5 ps
+   * - trunk off M5 to M7 (own check)
+     - 317.2 um on 158 of 815 nets
+     - 252.9 um on 127 of 742 nets
+   * - static drop VDD, VSS
+     - 0.89%, 1.35%
+     - 0.87%, 1.27%
+   * - cells after synthesis
+     - 100,780
+     - 100,268
+   * - die
+     - 303.37 x 202.23 um
+     - 302.94 x 201.96 um (52.0% as planned)
+
+Lock, size, design, structure, bench, coverage, crossings, equivalence, grid,
+mutants, lvs, gate simulation, rtl, macros, placement, drc, power,
+parasitics, corners, constraints, exceptions, sdc, drop, routing and goals
+pass. Own checks on the same database (``make checks``): scan shift (9 of 9
+chains, 16,508 flops), SLVT share 5.7%, utilization 52.0% (57.3% final),
+derates, reserved M7 tracks and the abstract's M7 check (1,578 tracks open,
+after the SS view was written by hand for it) pass; skew, clock layers and
+clock transitions fail as tabled, and so does X propagation::
+
+    CHECK xprop FAIL 485 of 485 samples with an unknown control output: scan_out[7]
+
+Chain 7 ends on ``compare.response_data[12]``, which this RTL no longer
+resets, so ``scan_out[7]`` is unknown after reset in the four-state
+simulation. The response word must outlive a main reset alone, but it can be
+reset while both resets are asserted, as the alarm handshake is. That needs
+another layout and was not done here.
+
+At the end of this record's session the ECO of run 021 was still routing, so
+no finished database after the ECO was judged.

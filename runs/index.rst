@@ -383,11 +383,11 @@ from the commit named in the record.
      - none (global route)
      - 0 (ECO route 74.5 min)
      - SIGNOFF OPEN (clocks only), signoff.csv equal to run 018's; skew 105.8 ps and 317.2 um of trunk off M5 to M7 fail; 6 h 03 min wall on a shared machine, peak 39.4 GB
-   * - ``021-reset-and-slot-repairs``: RTL mends after release 1.0, layout rebuilt from an empty build folder
-     - global route (detailed route running at this record's commit)
-     - -3.8 (SS, global route)
-     - -10.2
-     - -5.6 at SS, -17.8 at FF
-     - none
-     - not routed yet
-     - bench of the new RTL passes (selftest 4,139, frame 789,504); skew 80.9 ps at the clock tree
+   * - ``021-reset-and-slot-repairs``: RTL mends after release 1.0, layout rebuilt from an empty build folder, signed off before its ECO
+     - whole signoff run on the route finished without the ECO, own checks
+     - +6.8 (SS, extracted)
+     - 0
+     - -0.8 at SS (1 endpoint), +1.5 at FF
+     - none (global route)
+     - 0 (detailed route 116.4 min, 36.9 GB)
+     - SIGNOFF FAIL (slack, electrical: what the ECO repairs; clocks: its pending row emptied); skew 89.5 ps, 252.9 um of trunk off M5 to M7, 9 clock pins over 45 ps at SS and 1 at FF, and X propagation (scan_out[7]) fail

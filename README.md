@@ -48,10 +48,22 @@ close to an `sclk` edge could lock `sfy_req_ready` low; and a frame of one
 cycles before its slot could start (4,709 cycles against 4,400). The ECO stage
 now also compares clock pins with 45 ps (commit 4a2ecbe), and the own check
 `clock_slew` judges them at SS and FF. The layout figures in this README are
-release 1.0's, of the old RTL. The layout of the current RTL is run 021 (run
-record 021), built from an empty build folder; at this commit it has passed
-global route (no overflow, setup -3.8 ps and hold -17.8 ps at FF before the
-detailed route and the ECO) and is not signed off.
+release 1.0's, of the old RTL, unless a row names run 021.
+
+The layout of the current RTL is run 021 (run record 021), built from an
+empty build folder. Its route, finished without the post-route ECO and signed
+off with `signoff run signoff/ife.toml --record` (figures now in
+`runs/signoff.csv`), gives **SIGNOFF FAIL**: 25 checks pass, and slack (one
+hold miss of 0.8 ps at SS), electrical (20 data pins over 70 ps at SS, worst
+76.6 ps) and clocks fail. Those misses are what the ECO repairs, and clocks
+fails only because its pending row had nothing left to cover: no clock pin is
+over 45 ps at TT (worst 34.6 ps), so the row is gone. Its own checks: skew
+89.5 ps, clock layers 252.9 um on 127 of 742 trunk nets, 9 clock pins over
+45 ps at SS (worst 49.8 ps) and 1 at FF (45.6 ps), and X propagation fails,
+because the response word that now outlives a main reset ends scan chain 7
+unreset. The ECO of run 021 had not finished routing when this was written,
+so no database after it has been judged, and the block is not signed off.
+`signoff/pending` lists each open item.
 
 The closing run (run 020, run record 020: `make signoff SIGNOFF_FLAGS=--record`
 on a clean clone of commit 01cdfbb from an empty build folder) rebuilt the
