@@ -16,7 +16,7 @@ flat in ASAP7 at 1.06 GHz (943 ps) with automotive derates.
 ECO part of the default flow, on the build folder of run record 016, whose
 stages through the detailed route were reused unchanged (run 016 is
 `make signoff ECO=0` on a clean checkout of commit e06f728 from an empty build
-folder); its figures are in `runs/signoff.csv`. The release run on it (run
+folder); its figures are in `runs/signoff.csv` as of commit 7049351. The release run on it (run
 019, run record 018: `signoff run signoff/ife.toml --release` at commit
 01cdfbb) gives **SIGNOFF FAIL**: 28 checks pass, and `clocks` fails, the
 one item that run 018 listed as open, since the release accepts nothing open.
@@ -101,7 +101,7 @@ run record 016 (`make signoff ECO=0` on a clean checkout of commit e06f728
 from an empty build folder, flow of commit 34b255f), whose stages were reused
 unchanged, taken through the post-route ECO, finished, and signed off with
 `signoff run signoff/ife.toml --record`; its figures are in
-`runs/signoff.csv`.
+`runs/signoff.csv` as of commit 7049351 (the file now holds run 021's).
 
 | Target (specification) | Measured | Where from |
 |---|---|---|
