@@ -224,5 +224,10 @@ simulation. The response word must outlive a main reset alone, but it can be
 reset while both resets are asserted, as the alarm handshake is. That needs
 another layout and was not done here.
 
-At the end of this record's session the ECO of run 021 was still routing, so
-no finished database after the ECO was judged.
+The ECO of run 021 repaired at 01:06 (9 clock pins over 45 ps after the
+detailed route, 3 clock drivers made stronger, 2 pins left with estimates).
+Its route's first attempt stopped at 02:10 in the second optimization pass on
+``[ERROR DRT-1231] Pin compare.golden_load_tap[1]/SE does not have access
+point``, and the stage's retry routed again with that pin's net routed
+afresh. That attempt could not end within the session, so no finished
+database after the ECO was judged.
