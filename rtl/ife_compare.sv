@@ -556,9 +556,9 @@ module ife_compare
   end
 
   // After either reset we wait for a real sample of the status request low, because the
-  // request of a packet from before the reset can still be high on the safety side. The
-  // response word is not reset: the safety port sees a main reset two sclk edges late and can
-  // still take the word offered before it.
+  // request of a packet from before the reset can still be high on the safety side.
+  logic response_load;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       reply_state      <= REPLY_SETTLE;
@@ -617,8 +617,6 @@ module ife_compare
         end
         REPLY_PRESENT: begin
           if (!response_acknowledge_seen) begin
-            response_data    <= reply_word;
-            response_last    <= reply_last;
             response_request <= 1'b1;
             reply_state      <= REPLY_HIGH;
           end
@@ -659,6 +657,22 @@ module ife_compare
         default: begin
         end
       endcase
+    end
+  end
+
+  // The response word is loaded where the sequence above raises its request. A main reset alone
+  // keeps it, since the safety port sees that reset two sclk edges late and can still take the
+  // word offered before it; both resets together, as at power-up, clear it.
+  assign response_load = !rst && !safety_reset_seen && status_request_seen &&
+                         reply_state == REPLY_PRESENT && !response_acknowledge_seen;
+
+  always_ff @(posedge clk) begin
+    if (alarm_reset) begin
+      response_data <= '0;
+      response_last <= 1'b0;
+    end else if (response_load) begin
+      response_data <= reply_word;
+      response_last <= reply_last;
     end
   end
 
