@@ -45,25 +45,37 @@ before a main reset was withdrawn, so the mismatch raised no alarm; the
 safety port branched on the main reset's asynchronous assertion, so a reset
 close to an `sclk` edge could lock `sfy_req_ready` low; and a frame of one
 2048-pixel line behind another frame's slot had its last beat taken about 500
-cycles before its slot could start (4,709 cycles against 4,400). The ECO stage
-now also compares clock pins with 45 ps (commit 4a2ecbe), and the own check
-`clock_slew` judges them at SS and FF. The layout figures in this README are
-release 1.0's, of the old RTL, unless a row names run 021.
+cycles before its slot could start (4,709 cycles against 4,400). Commit
+b29985a then clears the compare's response word while both resets are
+asserted, as at power-up, since the mend of the second fault had left it
+unreset and a scan chain ending on it shifted out an unknown after reset. The
+ECO stage now also compares clock pins with 45 ps (commit 4a2ecbe), and the
+own check `clock_slew` judges them at SS and FF. The layout figures in this
+README are release 1.0's, of the old RTL, unless a row names run 021 or 022.
 
-The layout of the current RTL is run 021 (run record 021), built from an
-empty build folder. Its route, finished without the post-route ECO and signed
-off with `signoff run signoff/ife.toml --record` (figures now in
-`runs/signoff.csv`), gives **SIGNOFF FAIL**: 25 checks pass, and slack (one
-hold miss of 0.8 ps at SS), electrical (20 data pins over 70 ps at SS, worst
-76.6 ps) and clocks fail. Those misses are what the ECO repairs, and clocks
-fails only because its pending row had nothing left to cover: no clock pin is
-over 45 ps at TT (worst 34.6 ps), so the row is gone. Its own checks: skew
-89.5 ps, clock layers 252.9 um on 127 of 742 trunk nets, 9 clock pins over
-45 ps at SS (worst 49.8 ps) and 1 at FF (45.6 ps), and X propagation fails,
-because the response word that now outlives a main reset ends scan chain 7
-unreset. The ECO of run 021 had not finished routing when this was written,
-so no database after it has been judged, and the block is not signed off.
-`signoff/pending` lists each open item.
+Run 021 (run record 021) laid out the RTL of d5e9681 from an empty build
+folder. Its route, finished without the post-route ECO and signed off with
+`signoff run signoff/ife.toml --record` (figures now in `runs/signoff.csv`),
+gives **SIGNOFF FAIL**: 25 checks pass, and slack (one hold miss of 0.8 ps at
+SS), electrical (20 data pins over 70 ps at SS, worst 76.6 ps) and clocks
+fail. The first two are what the ECO repairs, and clocks fails only because
+its pending row had nothing left to cover: no clock pin is over 45 ps at TT
+(worst 34.6 ps), so the row is gone. Its own checks: skew 89.5 ps, clock
+layers 252.9 um on 127 of 742 trunk nets, 9 clock pins over 45 ps at SS
+(worst 49.8 ps) and 1 at FF (45.6 ps), and X propagation fails on
+`scan_out[7]`, the unreset response word that commit b29985a mends. Both
+attempts at the detailed route of its ECO stopped after about an hour on a
+pin without access point (DRT-1231, run record 022), so no database after the
+ECO exists.
+
+Run 022 (run record 022) lays out the current RTL (b29985a) from an empty
+build folder. On its scan-stage netlist the X-propagation check passes. Its
+clock tree reaches a window register of the defect-correction kernels through
+a longer branch than the kernel registers that it feeds (627.5 against 467.3
+ps at SS with the derates), and with 854 ps of sorting network between them
+setup at SS is 73.7 ps short at global route; neither the repair after the
+tree nor the one at global route could take it back. Its detailed route started at 05:42. The
+block is not signed off. `signoff/pending` lists each open item.
 
 The closing run (run 020, run record 020: `make signoff SIGNOFF_FLAGS=--record`
 on a clean clone of commit 01cdfbb from an empty build folder) rebuilt the
@@ -105,9 +117,9 @@ unchanged, taken through the post-route ECO, finished, and signed off with
 
 | Target (specification) | Measured | Where from |
 |---|---|---|
-| Frame period of a 2048x1536 frame, at most 790,000 cycles | 789,504 (release 1.0: the same) | run `test=workload` of the bench of the current RTL: `signoff run signoff/ife.toml --only lock,design,bench,mutants,coverage` at d5e9681 (run record 021) |
-| Self-test slot, at most 4,400 cycles after the last input pixel | 4,139, the worst over all runs, each slot checked against 4,400 (release 1.0: 4,197 over the runs of its bench, and 4,709 for a one-line 2048-pixel frame behind another frame's slot, which its bench did not play) | bench of the current RTL: `signoff run signoff/ife.toml --only lock,design,bench,mutants,coverage` at d5e9681 (run record 021) |
-| Alarm within 27 cycles of the last test pixel at tap 4 | 20, the worst over sixteen sclk phases of the `alarm` run (on release 1.0's RTL a hand sweep of 500 phases gave 20 too) | bench of the current RTL: `signoff run signoff/ife.toml --only lock,design,bench,mutants,coverage` at d5e9681 (run record 021) |
+| Frame period of a 2048x1536 frame, at most 790,000 cycles | 789,504 (release 1.0: the same) | run `test=workload` of the bench of the current RTL: `signoff run signoff/ife.toml --only lock,design,bench,mutants,coverage` at b29985a (run record 022; the same figures at d5e9681, run record 021) |
+| Self-test slot, at most 4,400 cycles after the last input pixel | 4,139, the worst over all runs, each slot checked against 4,400 (release 1.0: 4,197 over the runs of its bench, and 4,709 for a one-line 2048-pixel frame behind another frame's slot, which its bench did not play) | bench of the current RTL: `signoff run signoff/ife.toml --only lock,design,bench,mutants,coverage` at b29985a (run record 022; the same figures at d5e9681, run record 021) |
+| Alarm within 27 cycles of the last test pixel at tap 4 | 20, the worst over sixteen sclk phases of the `alarm` run (on release 1.0's RTL a hand sweep of 500 phases gave 20 too) | bench of the current RTL: `signoff run signoff/ife.toml --only lock,design,bench,mutants,coverage` at b29985a (run record 022; the same figures at d5e9681, run record 021) |
 | Main clock 943 ps at SS with OCV, aging and 28 ps uncertainty | routed and extracted: setup passes at every corner in both modes, +11.6 ps at SS on noise_filter.window.window_pixels[98] to noise_filter.pixel[2].kernel.weight1[21] (run 016: +12.2 ps); the shift mode, with the resets held by case analysis, passes setup and recovery (+595.2 ps at SS) | whole run of run 018 (run record 017: `make signoff` at f700ca3 on the route of run 016) |
 | Hold at FF, 8 ps uncertainty | routed and extracted: passes at every corner in both modes, +1.8 ps at FF (compare.reply_read_data[126] to compare.captured_write_data_q[65]) and +4.8 ps at SS (scan_in[7] to context_banks.banks[5].black_a[0]). Run 017, before the ECO timed the changed cells' nets with estimates: -1.6 ps at FF on 3 endpoints | whole run of run 018 (run record 017: `make signoff` at f700ca3 on the route of run 016) |
 | Max transition 70 ps data, 45 ps clock | routed, after the post-route ECO: no data pin over 70 ps at any corner (worst 69.7 ps at SS at wire42954/A, 65.4 ps at TT, 67.4 ps at FF); 10 of 16,512 clock pins over 45 ps at TT, worst 63.4 ps at context_banks.banks[1].gain_b[23], open (clock nets detoured by the global route's guides); clock pins not judged against 45 ps at SS and FF in this run. Run 016 without the ECO: 33 data pins over at SS, 5 at TT, 4 at FF; run 013: 378 | whole run of run 018 (run record 017: `make signoff` at f700ca3 on the route of run 016) |
@@ -119,8 +131,8 @@ unchanged, taken through the post-route ECO, finished, and signed off with
 | Clock routing above the leaf buffers on M5 to M7 | routed: 317.2 um of trunk wire off M5 to M7 on 158 of 815 trunk nets besides pin access (`make check-clock_layers` fails); open (run 016 before the ECO: 255.4 um; run 013: 261.7 um). The ECO's route reworks every work unit and lays trunk runs on M4 beneath their M6 guides as the main route does (run 013) | run 018 (finished database of `make signoff` at f700ca3, route of run 016); excerpts in `runs/017-reports.rst` |
 | Static drop within 2.5% per rail | VDD 0.89% (6.22 mV), VSS 1.35% (9.47 mV) with points over each pad, at 116.5 mW; 1.48% and 2.10% with one point a bump; passes (run 008, old grid: VSS 2.91%). SRAM power is the specification's figure, so these are estimates | whole run of run 018 (run record 017: `make signoff` at f700ca3 on the route of run 016) |
 | Planned size about 50,000 cells, BANDS 2 to 8 | 100,780 cells at BANDS=2 on this machine's Yosys 0.69 (101,134 at the freeze; first synthesis 106,207 at 2, 112,694 at 4, 125,180 at 8) | synthesis in whole run of run 018 (run record 017: `make signoff` at f700ca3 on the route of run 016); runs 001 and 008 |
-| Bench coverage 90% of lines and branches | 98.9% lines, 98.6% branches | bench of the current RTL: `signoff run signoff/ife.toml --only lock,design,bench,mutants,coverage` at d5e9681 (run record 021) |
-| Mutants 85% of 30, 70% of 20 in control logic | 28 of 30, 19 of 20 (three survivors, listed in `doc/verification.rst`) | bench of the current RTL: `signoff run signoff/ife.toml --only lock,design,bench,mutants,coverage` at d5e9681 (run record 021) |
+| Bench coverage 90% of lines and branches | 98.9% lines, 98.6% branches | bench of the current RTL: `signoff run signoff/ife.toml --only lock,design,bench,mutants,coverage` at b29985a (run record 022; the same figures at d5e9681, run record 021) |
+| Mutants 85% of 30, 70% of 20 in control logic | 28 of 30, 19 of 20 (three survivors, listed in `doc/verification.rst`) | bench of the current RTL: `signoff run signoff/ife.toml --only lock,design,bench,mutants,coverage` at b29985a (run record 022; the same figures at d5e9681, run record 021) |
 | `make signoff` from an empty build within 5 hours, detailed route under 40 GB | `make signoff ECO=0` 4 h 14 min, detailed route 97.9 min at 37.6 GB (run 016); the post-route ECO, now in the default flow, adds 87 min (its route 79.2 min at 37.3 GB, run 018), so the default `make signoff` from an empty build is about 5 h 40 min alone; timed as a whole in run 020 (clean clone of 01cdfbb, empty build, machine shared with other runs): 6 h 03 min, peak 39.4 GB; over the target | whole runs of runs 016, 018 and 020 |
 
 Worst paths of the same run, per mode and corner:
