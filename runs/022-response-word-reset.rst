@@ -96,7 +96,15 @@ build folder, started at 02:41.
      - 118 min (repair 116.0 min)
      - no overflow; setup -73.7 ps, TNS -4,715 ps at SS; hold +12.6 ps at SS, +0.4 ps at FF; 10,527 repair cells
    * - detailed route
-     - 
+     - 07:19
+     - 101.9 min
+     - 0 violations, peak 37.0 GB (16,228 violations after the first pass)
+   * - ECO: extraction and repair
+     - 07:33
+     - 7.7 min repair
+     - on the extracted wires: setup -57.4 ps, TNS -2,779 ps at SS; hold +1.3 ps at SS, -3.4 ps at FF; 31 data pins over their limit and 35 clock pins over 45 ps; after the repair 0 data pins over (estimates), 21 clock pins still over 45 ps, 7 clock drivers made stronger; 157 cells changed, 312 nets to route again
+   * - ECO: detailed route
+     - not ended in this session
      - 
      - 
 
@@ -120,8 +128,47 @@ pessimism removed): the launch register hangs under
 and ``clkbuf_6_15__f_clk_root43837_regs`` (55.6 ps), while the capture branch
 has no wire buffer. The same path read -53.7 ps on the clock-tree database
 with placement estimates, where ``wire43865`` already stood, so the skew comes
-from the tree as built, not from the global route. The tree's spread of 60.6
+from the tree as built, not from the global route. On the clock-tree
+database that branch doubles back: the left half's tree runs from
+``clkbuf_1_0_0`` (115.3, 94.0) out to ``clkbuf_3_1_0`` (82.8, 43.2) and
+``clkbuf_5_7_0`` (82.8, 48.6), whose only load, ``clkbuf_6_15__f`` with ten
+leaf buffers, stands at (132.4, 86.7), about 88 um back towards the centre,
+with ``wire43865`` between them. The capture branch's buffers stay within
+about 20 um of one another (``clkbuf_3_4_0`` at (166.7, 102.3) to
+``clkbuf_leaf_534`` at (166.8, 102.1)).
+
+``clkbuf_6_15__f`` drives only leaf buffers, so the clock-tree stage's step
+that moves such a branch buffer to the middle of its leaf buffers when it
+stands more than 20 um away (kept since leaves fed over 60 um came 40 ps late
+with 110 ps transitions) put it there, and the long run became its input
+net, which the later repair of tree nets over 60 um split with
+``wire43865``. Either way the tree builder assigned ten leaf clusters around
+(132, 87) to a level-5 branch point some 88 um away, and nothing after it
+balances the extra wire and repeater against the other branches. This is the
+same late tail that keeps skew over 80 ps (``signoff/pending``, skew); here
+it lands on paths with no slack to give. Not mended in this run. The tree's spread of 60.6
 ps between the earliest and latest register at SS, stretched by the late and
 early derates, is more than this path's 854 ps of logic can absorb, and
 neither the repair after the tree nor the one at global route could take it
 back by sizing.
+
+After the route
+---------------
+
+The route stage's summary finds no M7 shape on a reserved track, and counts
+166.8 um of trunk wire on M2, 436.1 um on M3 and 496.0 um on M4, pin access
+included; the own check ``clock_layers``, which leaves pin access out, was
+not run on this database. The own X-propagation check
+on the routed netlist (``make check-xprop CHECK_DB=<the route stage's
+database>``) passes::
+
+    CHECK xprop PASS 0 of 485 samples with an unknown control output
+
+On the extracted wires setup at SS is -57.4 ps, 16 ps better than at global
+route and still short on the same kernel paths; the ECO repairs transitions
+and hold, not setup, so the block cannot pass sign-off's slack item from
+this route. The ECO's clock-pin repair left 21 of 35 clock pins over 45 ps
+(run 021: 2 of 9), and the late branch of the clock tree carries one of
+them (``wire43865``, made a BUFx16f for ``sram_clock_3/A`` at 45.2 ps). The
+ECO's route was still running when this record was written; no database after
+it, and no sign-off run, exists for run 022.

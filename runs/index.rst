@@ -391,3 +391,11 @@ from the commit named in the record.
      - none (global route)
      - 0 (detailed route 116.4 min, 36.9 GB)
      - SIGNOFF FAIL (slack, electrical: what the ECO repairs; clocks: its pending row emptied); skew 89.5 ps, 252.9 um of trunk off M5 to M7, 9 clock pins over 45 ps at SS and 1 at FF, and X propagation (scan_out[7]) fail
+   * - ``022-response-word-reset``: response word cleared at power-up (b29985a), layout rebuilt from an empty build folder
+     - detailed route; ECO repaired, its route not ended in the session; not signed off
+     - -57.4 (SS, extracted, before the ECO)
+     - -2,779
+     - +1.3 at SS, -3.4 at FF (before the ECO)
+     - none (global route)
+     - 0 (detailed route 101.9 min, 37.0 GB)
+     - setup misses on defect-correction kernel paths behind a late clock-tree branch (launch 627.5 ps against capture 467.3 ps at global route); X propagation passes on the scan and routed netlists; 21 clock pins still over 45 ps after the ECO's repair (estimates)

@@ -74,8 +74,13 @@ clock tree reaches a window register of the defect-correction kernels through
 a longer branch than the kernel registers that it feeds (627.5 against 467.3
 ps at SS with the derates), and with 854 ps of sorting network between them
 setup at SS is 73.7 ps short at global route; neither the repair after the
-tree nor the one at global route could take it back. Its detailed route started at 05:42. The
-block is not signed off. `signoff/pending` lists each open item.
+tree nor the one at global route could take it back. The detailed route ended
+with no violations (101.9 minutes, 37.0 GB); on its extracted wires setup at
+SS is -57.4 ps, and the X-propagation check passes on the routed netlist too.
+The post-route ECO repairs transitions and hold but not setup, so this route
+cannot pass sign-off's slack item; its ECO was still routing when this was
+written, and run 022 has not been signed off. The block is not signed off.
+`signoff/pending` lists each open item.
 
 The closing run (run 020, run record 020: `make signoff SIGNOFF_FLAGS=--record`
 on a clean clone of commit 01cdfbb from an empty build folder) rebuilt the
