@@ -172,3 +172,17 @@ this route. The ECO's clock-pin repair left 21 of 35 clock pins over 45 ps
 them (``wire43865``, made a BUFx16f for ``sram_clock_3/A`` at 45.2 ps). The
 ECO's route was still running when this record was written; no database after
 it, and no sign-off run, exists for run 022.
+
+Room for the capture clocks
+---------------------------
+
+On the route's SPEF at SS with the envelope derates (the ECO's extraction),
+122 register endpoints miss setup: 65 in ``defect_correction.pixel[1]``, 52 in
+``pixel[3]`` and 5 in ``lens_shading`` (at most 9.4 ps). For each, the worst
+setup slack of the paths that the same register launches was read as well.
+For 115 of the 122 it exceeds the miss (for the ``layer3`` registers by 300
+to 500 ps), so a later capture clock on those registers would pay for the
+miss; for 7 ``sort1`` registers of ``pixel[1]`` (``sort1[29]``, ``[30]``,
+``[70]``, ``[71]``, ``[73]``, ``[74]`` and ``[75]``) it does not (for example ``sort1[74]``:
+-48.8 ps in, +21.1 ps out), and those need the launch branch sooner as well.
+The flow has no such step; this reading is where a mend can start.
