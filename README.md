@@ -99,9 +99,9 @@ route 79.2 minutes at a peak of 37.3 GB, run 018), so the default `make signoff`
 not yet timed as a whole, is estimated at about five and a half hours. The
 placement still packs the logic band to a density of 0.6 while the north
 strip stays empty, and a trial at 0.5 lost 51 ps of setup at global route
-(run record 016). CI (`.ci/run`) on a clean clone of commit d42c35b, with an
-empty HOME and no other environment than the PATH, passed in 10.0 minutes
-(601 s) on this machine beside run 021's global route, within its 20-minute
+(run record 016). CI (`.ci/run`) on a clean clone of commit b29985a, with an
+empty HOME and no other environment than the PATH, passed in 13.0 minutes
+(778 s) on this machine beside run 022's detailed route, within its 20-minute
 aim.
 
 ![Routed layout of the frozen RTL: twelve macros in one south row, logic above them, pins on the west, east and north edges](runs/routed.png)
@@ -220,9 +220,10 @@ synthesis and the flow through placement (stopping on an unconstrained
 endpoint, an unmatched constraint, an illegal macro or an unconnected supply),
 `signoff run --early` on the placed database, the floorplan and scan check,
 and the safety port's own testbench (`make port-bench`).
-On a clean clone of commit d42c35b with an empty HOME and no other
-environment than the PATH it passed in 10.0 minutes (601 s) on this machine
-beside a layout run, within its 20-minute aim (8.2 minutes for commit
+On a clean clone of commit b29985a with an empty HOME and no other
+environment than the PATH it passed in 13.0 minutes (778 s) on this machine
+beside a detailed route (10.0 minutes for commit d42c35b beside a global
+route), within its 20-minute aim (8.2 minutes for commit
 158bd20 alone on the machine; 18.2 minutes for commit e06f728 on an earlier
 machine of the same kind).
 
