@@ -89,8 +89,9 @@ carry its straps.
 Connections
 -----------
 
-Every port is registered at the block edge, ready signals included, and is
-described in *Bluethroat-IFE interface*, section Ports. The one path through
+Every port is registered at the block edge, ready signals included, apart
+from the path from ``pix_in_eof`` to ``pix_in_ready`` below, and is described
+in *Bluethroat-IFE interface*, section Ports. The one path through
 the block runs from ``pix_in_eof`` to ``pix_in_ready``, because a frame's last
 beat is refused in the same cycle while the previous self-test slot runs. With
 the west edge's budgets on both pins it has the remaining 183 ps of the cycle
