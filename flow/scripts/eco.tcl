@@ -1,4 +1,5 @@
-# Post-route ECO: transition and hold repair at FF and SS on extracted parasitics, then incremental routing
+# Post-route ECO: late clock branches, transition, setup and hold repair at FF and SS on extracted parasitics,
+# then incremental routing
 
 set timing_corners {SS FF}
 source flow/scripts/session.tcl
@@ -56,6 +57,167 @@ proc report_timing_summary {label} {
     WNS %.1f ps, TNS %.1f ps at FF" $label {*}$setup {*}$hold_ss {*}$hold_ff]
 }
 report_timing_summary "after detailed route"
+
+# The named nets left out of a SPEF, so that the timer keeps its placement estimates for them
+proc spef_without {in out names} {
+  set drop [dict create]
+  foreach name $names {
+    dict set drop $name 1
+  }
+  set indices [dict create]
+  set input [open $in]
+  set output [open $out w]
+  set section header
+  set skipping 0
+  set dropped 0
+  while {[gets $input line] >= 0} {
+    if {$section eq "header" && $line eq "*NAME_MAP"} {
+      set section map
+    } elseif {$section eq "map" && [regexp {^\*([0-9]+) (\S+)$} $line -> index name]} {
+      if {[dict exists $drop [regsub -all {\\(.)} $name {\1}]]} {
+        dict set indices "*$index" 1
+      }
+    } elseif {$section eq "map" && [string match {\**} $line]} {
+      set section body
+    }
+    if {$section eq "body" && [regexp {^\*D_NET (\S+) } $line -> index] && [dict exists $indices $index]} {
+      set skipping 1
+      incr dropped
+    }
+    if {!$skipping} {
+      puts $output $line
+    } elseif {$line eq "*END"} {
+      set skipping 0
+    }
+  }
+  close $input
+  close $output
+  if {$section ne "body" || $skipping} {
+    error "ECO: $in read to its end without its name map or the end of a net"
+  }
+  return $dropped
+}
+
+# Late clock branches
+# The clock-tree stage moves a branch buffer to the middle of its leaf buffers when the tree
+# builder left it over 20 um away, and its repair of long tree nets then adds repeaters on the
+# stretched net above. On run 022's route one such branch (clkbuf_6_15, 88 um from its level-5
+# parent, with a repeater between) clocked its 200 registers 55 ps after the median register of
+# the ungated tree at SS, and 117 of the 122 setup misses (-57.4 ps) were launched there. A
+# branch buffer of the ungated clk tree whose registers come more than 40 ps after that median,
+# half the 80 ps skew target, takes its clock from another trunk net instead: the net whose nearest input pin, plus the
+# branch's own delay from its input to its registers, comes nearest the median, with each um of
+# distance over 40 um counted as a ps. Repeaters and buffers left driving nothing are removed.
+# The nets that this changes are timed with placement estimates from here on and are routed
+# again.
+set eco_nets [dict create]
+proc eco_net {net} {
+  dict set ::eco_nets [string map {\\ {}} [$net getName]] 1
+}
+proc clock_pin_arrival {iterm} {
+  get_property [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise
+}
+proc loads_of {net} {
+  lmap iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set iterm
+  }
+}
+
+# Registers of the ungated clk tree by leaf net, and the trunk nets above the leaf buffers
+sta::worst_slack_cmd max
+set leaf_registers [dict create]
+set trunk_nets [dict create]
+set register_arrivals {}
+foreach inst [$block getInsts] {
+  if {![string match {*DF[FH]*} [[$inst getMaster] getName]] || [set clock_pin [$inst findITerm CLK]] eq "NULL"} continue
+  set leaf [$clock_pin getNet]
+  set net $leaf
+  set path {}
+  while {$net ne "NULL" && [set driver [$net getFirstOutput]] ne "NULL" &&
+         [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    lappend path $net
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  if {$net eq "NULL" || [$net getFirstOutput] ne "NULL" || [lsearch -exact [lmap bterm [$net getBTerms] {$bterm getName}] clk] < 0} continue
+  lappend path $net
+  dict lappend leaf_registers $leaf $clock_pin
+  foreach trunk [lrange $path 2 end] {
+    dict set trunk_nets $trunk 1
+  }
+  lappend register_arrivals [clock_pin_arrival $clock_pin]
+}
+set register_arrivals [lsort -real $register_arrivals]
+set median [lindex $register_arrivals [expr {[llength $register_arrivals] / 2}]]
+
+# Branch buffers: those whose loads are all leaf buffers of that tree
+set branches [dict create]
+dict for {leaf pins} $leaf_registers {
+  set leaf_buffer [[$leaf getFirstOutput] getInst]
+  set branch_net [[$leaf_buffer findITerm A] getNet]
+  if {[set driver [$branch_net getFirstOutput]] eq "NULL"} continue
+  dict lappend branches [$driver getInst] {*}$pins
+}
+set retapped 0
+dict for {branch pins} $branches {
+  set leaves [loads_of [[$branch findITerm Y] getNet]]
+  if {[llength [lmap iterm $leaves {
+    if {[dict exists $leaf_registers [[[$iterm getInst] findITerm Y] getNet]]} continue
+    set iterm
+  }]]} continue
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [clock_pin_arrival $pin]}]
+  }
+  set late [expr {$sum / [llength $pins] - $median}]
+  if {$late <= 40.0} continue
+  set input [$branch findITerm A]
+  set old_net [$input getNet]
+  set own_delay [expr {$sum / [llength $pins] - [clock_pin_arrival $input]}]
+  lassign [$input getAvgXY] found x y
+  set best ""
+  dict for {net _} $trunk_nets {
+    if {$net eq $old_net} continue
+    foreach iterm [loads_of $net] {
+      lassign [$iterm getAvgXY] found load_x load_y
+      set distance [expr {(abs($load_x - $x) + abs($load_y - $y)) / 1000.0}]
+      set error [expr {abs([clock_pin_arrival $iterm] + $own_delay - $median) + max(0.0, $distance - 40.0)}]
+      if {$best eq "" || $error < [lindex $best 1]} {
+        set best [list $net $error $distance]
+      }
+    }
+  }
+  if {$best eq "" || [lindex $best 1] >= $late} continue
+  lassign $best net error distance
+  $input disconnect
+  $input connect $net
+  eco_net $net
+  puts [format "ECO clock: %s, %d registers %.1f ps after the median, from %s to %s (%.0f um away), %.1f ps\
+    off the median expected" [$branch getName] [llength $pins] $late [$old_net getName] [$net getName] $distance $error]
+  incr retapped
+  # Buffers left driving nothing, up the old branch
+  set net $old_net
+  while {![llength [loads_of $net]] && [set driver [$net getFirstOutput]] ne "NULL"} {
+    set buffer [$driver getInst]
+    set above [[$buffer findITerm A] getNet]
+    puts "ECO clock: [$buffer getName] removed, it drives nothing"
+    eco_net $net
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    set net $above
+  }
+  eco_net $net
+}
+puts "ECO clock: median register arrival $median ps at SS, $retapped branch buffers take their clock from another\
+  trunk net"
+if {$retapped} {
+  set_wire_rc -clock -layer $::automotive::clock_wire_layer
+  estimate_parasitics -placement
+  spef_without build/eco/route.spef build/eco/branches.spef [dict keys $eco_nets]
+  read_spef -corner SS build/eco/branches.spef
+  read_spef -corner FF build/eco/branches.spef
+}
+report_timing_summary "after the late clock branches, their nets with placement estimates"
 
 # Transitions
 # The pins over their limit on the extracted wires are repaired here, before the hold repair, so
@@ -182,44 +344,6 @@ report_timing_summary "after the clock drivers, new nets with placement estimate
 # 97.2 um detour, was rerouted at 49.8 um, its registers' clock came 15 ps earlier, and three hold
 # paths from them missed by up to 1.6 ps at FF. The SPEF is read again without those nets, over
 # estimates of every net; clock nets are estimated on the trunk's layer, as they are routed.
-proc spef_without {in out names} {
-  set drop [dict create]
-  foreach name $names {
-    dict set drop $name 1
-  }
-  set indices [dict create]
-  set input [open $in]
-  set output [open $out w]
-  set section header
-  set skipping 0
-  set dropped 0
-  while {[gets $input line] >= 0} {
-    if {$section eq "header" && $line eq "*NAME_MAP"} {
-      set section map
-    } elseif {$section eq "map" && [regexp {^\*([0-9]+) (\S+)$} $line -> index name]} {
-      if {[dict exists $drop [regsub -all {\\(.)} $name {\1}]]} {
-        dict set indices "*$index" 1
-      }
-    } elseif {$section eq "map" && [string match {\**} $line]} {
-      set section body
-    }
-    if {$section eq "body" && [regexp {^\*D_NET (\S+) } $line -> index] && [dict exists $indices $index]} {
-      set skipping 1
-      incr dropped
-    }
-    if {!$skipping} {
-      puts $output $line
-    } elseif {$line eq "*END"} {
-      set skipping 0
-    }
-  }
-  close $input
-  close $output
-  if {$section ne "body" || $skipping} {
-    error "ECO: $in read to its end without its name map or the end of a net"
-  }
-  return $dropped
-}
 set changed_nets [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -231,6 +355,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
+set changed_nets [dict merge $changed_nets $eco_nets]
 set dropped [spef_without build/eco/route.spef build/eco/unchanged.spef [dict keys $changed_nets]]
 set_wire_rc -clock -layer $::automotive::clock_wire_layer
 estimate_parasitics -placement
@@ -239,6 +364,15 @@ read_spef -corner FF build/eco/unchanged.spef
 puts "ECO: [dict size $changed_nets] nets of changed cells timed with placement estimates,\
 $dropped of them left out of the SPEF"
 report_timing_summary "with the changed cells' nets estimated"
+set_false_path -setup -from [get_ports scan_en]
+
+# Setup repair
+# Setup is repaired with the envelope's derates, on the same wires, ahead of the hold repair, so
+# that hold buffers go on the repaired paths and the hold repair keeps the setup slack. On run
+# 022's route, with the late branch moved to another trunk net and its net estimated, five paths
+# in lens shading still missed by up to 9.4 ps.
+repair_timing -setup -skip_buffer_removal -verbose
+report_timing_summary "after the setup repair, new nets with placement estimates"
 set_false_path -setup -from [get_ports scan_en]
 
 # Hold repair
@@ -327,6 +461,12 @@ foreach inst $changed {
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
       dict set touched [$net getName] $net
     }
+  }
+}
+foreach name [dict keys $eco_nets] {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    dict set touched [$net getName] $net
   }
 }
 set rerouted 0
