@@ -1,0 +1,104 @@
+Late clock branches moved in the ECO, and run 022 signed off
+===========================================================
+
+Run 022's route (run record 022) missed setup at SS by 57.4 ps on its
+extracted wires, and 117 of its 122 failing endpoints were launched by
+registers under one late branch of the clock tree (``clkbuf_6_15__f``, fed
+through ``wire43865`` from a level-5 buffer 88 um away). The post-route ECO
+repaired transitions and hold but neither the clock tree nor setup. Commit
+59faad6 adds both to the ECO stage, and run 023 is
+``make signoff SIGNOFF_FLAGS=--record`` at that commit on run 022's build
+folder, whose stages through the detailed route were reused unchanged (the
+RTL, constraints and scripts that they read did not change); only the ECO and
+the stages after it ran, from 14:37.
+
+Where the tree was late
+-----------------------
+
+On the route's SPEF at SS (the ECO's extraction), the mean clock arrival of
+the registers on each leaf net of the ungated ``clk`` tree runs from 521.4 ps
+(10th percentile) through 530.4 (median) to 553.7 (90th percentile); the
+latest leaf nets, at 582 to 586 ps, are the ten under ``clkbuf_6_15__f``. Of
+the failing paths, 91 are launched under ``clkbuf_leaf_72`` and 26 under
+``clkbuf_leaf_75``, both below that branch; their capture leaves lie at 518 to
+547 ps, about the median. The worst path's launch clock passes
+``clkbuf_5_7_0`` (438.9 ps), ``wire43865`` (482.8 ps) and ``clkbuf_6_15__f``
+(537.0 ps) and reaches the register at 583.9 ps; the capture branch splits
+from it at ``clkbuf_0``, so the late and early derates act on 326 ps of
+launch tree and about 214 ps of capture tree. The other five misses, in lens
+shading, were at most 9.4 ps.
+
+Trials in scratch sessions on the route's database, with the changed nets
+estimated from placement and the rest on the SPEF, at SS with the envelope
+derates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clkbuf_6_15__f`` fed from
+     - registers' clock
+     - setup WNS, TNS
+     - setup into them
+     - hold at FF from them
+   * - ``wire43865`` (unchanged, its input net estimated)
+     - 560.6 ps
+     - -34.0 ps, -891 ps
+     - +54.3 ps
+     - +7.4 ps
+   * - ``clknet_5_13_0`` (level 5, nearest pin 19 um away)
+     - 522.2 ps
+     - -9.4 ps, -61 ps
+     - +21.9 ps
+     - -13.5 ps
+   * - ``clknet_3_3_0`` (level 3, nearest pin 29 um away)
+     - 481.3 ps
+     - -12.2 ps, -46 ps
+     - -12.2 ps
+     - -34.3 ps
+
+The first row shows that the placement estimate of the stretched net is about
+23 ps kinder than its routed wire. The level-5 net brings the branch to the
+median and leaves the five lens-shading paths as the worst; the level-3 net
+makes the branch early enough to fail the paths into it. A first version of
+the ECO step that moved every branch more than 20 ps after the median moved
+14 branches, read -14.0 ps of setup and -24.6 ps of hold at FF (TNS -3,475
+ps), and was stopped before its route; the step now moves only branches more
+than 40 ps late, half the 80 ps skew target.
+
+The ECO of commit 59faad6
+-------------------------
+
+A branch buffer of the ungated ``clk`` tree (one whose loads are all leaf
+buffers) whose registers come more than 40 ps after the median register at
+SS takes its clock from the trunk net whose nearest input pin, plus the
+branch's own delay from its input to its registers, comes nearest that
+median, with each um of distance over 40 um counted as a ps; buffers left
+driving nothing are removed, and the changed nets are timed with placement
+estimates and routed again. Setup is then repaired with the envelope derates
+on the same wires, before the hold repair. From the ECO's log of run 023::
+
+    Timing after detailed route: setup WNS -57.4 ps, TNS -2778.5 ps at SS, hold WNS 1.3 ps, TNS 0.0 ps at SS, WNS -3.4 ps, TNS -8.0 ps at FF
+    ECO clock: clkbuf_6_14__f_clk_root43837_regs, 184 registers 46.4 ps after the median, from net43855 to clknet_5_13_0_clk_root43837_regs (39 um away), 0.4 ps off the median expected
+    ECO clock: clkbuf_6_15__f_clk_root43837_regs, 200 registers 57.1 ps after the median, from net43855 to clknet_5_13_0_clk_root43837_regs (29 um away), 5.6 ps off the median expected
+    ECO clock: clkbuf_6_0__f_clk_root43837_regs, 279 registers 49.1 ps after the median, from net43856 to clknet_5_0_0_clk_root43837_regs (28 um away), 14.7 ps off the median expected
+    ECO clock: median register arrival 526.314331 ps at SS, 3 branch buffers take their clock from another trunk net
+    Timing after the late clock branches, their nets with placement estimates: setup WNS -9.4 ps, TNS -79.3 ps at SS, hold WNS -23.9 ps, TNS -90.1 ps at SS, WNS -24.6 ps, TNS -2537.1 ps at FF
+    ECO transitions: 31 pins over their limit after detailed route
+    ECO transitions: 34 clock pins over 45 ps after detailed route
+    ECO transitions: 6 clock drivers made stronger
+    ECO transitions: 0 pins over their limit after the repair, new nets with placement estimates
+    ECO transitions: 21 clock pins over 45 ps after the repair
+    Timing after the setup repair, new nets with placement estimates: setup WNS -11.2 ps, TNS -23.3 ps at SS, hold WNS -17.4 ps, TNS -73.1 ps at SS, WNS -24.6 ps, TNS -2530.5 ps at FF
+    ECO repair: 389 new, resized or moved cells, 743 nets to route again (366 had wires), 10.7 min
+    Timing after the ECO's repair, new nets with placement estimates: setup WNS -11.2 ps, TNS -23.3 ps at SS, hold WNS 2.3 ps, TNS 0.0 ps at SS, WNS 2.0 ps, TNS 0.0 ps at FF
+
+``wire43865`` keeps its other load (``sram_clock_3``), so no buffer was
+removed. The setup repair (8 buffers, 7 cells resized, 16 pin swaps, one
+clone on 21 endpoints) cut TNS from -79.3 to -23.3 ps but left the worst
+path 1.8 ps worse than before it and stopped with RSZ-0062; the hold repair
+added 347 buffers, most of them for the paths that the three earlier branches
+now launch. Read again in a scratch session over the repaired database (the
+unchanged nets on the SPEF, the rest estimated), setup at SS is -9.4 ps, TNS
+-75.5 ps, on 20 endpoints: the five in lens shading, at most 9.4 ps, and
+fifteen ``layer3`` and ``sort1`` registers of ``defect_correction.pixel[1]``,
+at most 6.2 ps.

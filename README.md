@@ -229,8 +229,9 @@ machine of the same kind).
 
 The flow's stages are `make synth`, `floorplan`, `pdn`, `scan`, `place`, `cts`,
 `groute` (global route and repair on its parasitics), `route` (detailed route),
-`eco` (transition and hold repair at FF and SS on the extracted routed
-database, then incremental routing, retried with the nets of pins that lacked
+`eco` (on the extracted routed database: branch buffers of the ungated
+clock tree more than 40 ps late at SS moved to another trunk net, then
+transition, setup and hold repair at FF and SS, then incremental routing, retried with the nets of pins that lacked
 an access point routed afresh; `ECO=0` leaves it out), `finish` (fill, final netlist, DEF, SPEF),
 `gds` (KLayout) and `views` (LEF, Liberty at SS, TT and FF, one session a
 corner, and SDC per mode and corner). Each stage saves `build/<stage>/ife.odb` and reruns
