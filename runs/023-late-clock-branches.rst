@@ -102,3 +102,16 @@ unchanged nets on the SPEF, the rest estimated), setup at SS is -9.4 ps, TNS
 -75.5 ps, on 20 endpoints: the five in lens shading, at most 9.4 ps, and
 fifteen ``layer3`` and ``sort1`` registers of ``defect_correction.pixel[1]``,
 at most 6.2 ps.
+
+ECO route
+---------
+
+The repaired database opened 743 nets. The first attempt's first pass ended
+with 1,728 violations (run 021's ECO: 795) and its second with 1,437; in the
+third it stopped, about 70 minutes after it began (15:56), on a pin without
+an access point::
+
+    [ERROR DRT-1231] Pin context_banks.banks\[2\].patterns\[2\]$_DFF_P_/D does not have access point
+
+The stage's loop started the second attempt at 15:56 with that pin's net
+routed afresh. It was still running when this record was written.

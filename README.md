@@ -77,10 +77,24 @@ setup at SS is 73.7 ps short at global route; neither the repair after the
 tree nor the one at global route could take it back. The detailed route ended
 with no violations (101.9 minutes, 37.0 GB); on its extracted wires setup at
 SS is -57.4 ps, and the X-propagation check passes on the routed netlist too.
-The post-route ECO repairs transitions and hold but not setup, so this route
-cannot pass sign-off's slack item; its ECO was still routing when this was
-written, and run 022 has not been signed off. The block is not signed off.
-`signoff/pending` lists each open item.
+Its first ECO (transitions and hold only) did not end its route in that
+session.
+
+Run 023 (run record 023) is `make signoff SIGNOFF_FLAGS=--record` at commit
+59faad6 on run 022's build folder, whose stages through the detailed route
+are reused unchanged. Its ECO moves the three branch buffers of the ungated
+tree that came more than 40 ps after the median register at SS (the late
+branch above among them) to level-5 trunk nets, then repairs transitions,
+setup and hold: setup at SS went from -57.4 ps to -11.2 ps (TNS -23.3 ps)
+with the changed nets estimated, hold to +2.3 ps at SS and +2.0 ps at FF,
+with 389 cells changed, 347 of them hold buffers. The first attempt at the
+ECO's detailed route stopped after 70 minutes on a pin without access point
+(DRT-1231, `context_banks.banks[2].patterns[2]/D`); the stage's second
+attempt, with that net routed afresh, was running when this was written, so
+run 023 has no finished database or sign-off verdict yet. Setup is still
+short by up to about 10 ps on twenty endpoints in lens shading and the
+defect-correction kernels, so the slack item is not expected to pass. The
+block is not signed off. `signoff/pending` lists each open item.
 
 The closing run (run 020, run record 020: `make signoff SIGNOFF_FLAGS=--record`
 on a clean clone of commit 01cdfbb from an empty build folder) rebuilt the
@@ -99,9 +113,9 @@ route 79.2 minutes at a peak of 37.3 GB, run 018), so the default `make signoff`
 not yet timed as a whole, is estimated at about five and a half hours. The
 placement still packs the logic band to a density of 0.6 while the north
 strip stays empty, and a trial at 0.5 lost 51 ps of setup at global route
-(run record 016). CI (`.ci/run`) on a clean clone of commit b29985a, with an
-empty HOME and no other environment than the PATH, passed in 13.0 minutes
-(778 s) on this machine beside run 022's detailed route, within its 20-minute
+(run record 016). CI (`.ci/run`) on a clean clone of commit 86f5735, with an
+empty HOME and no other environment than the PATH, passed in 12.6 minutes
+(754 s) on this machine beside run 023's ECO route, within its 20-minute
 aim.
 
 ![Routed layout of the frozen RTL: twelve macros in one south row, logic above them, pins on the west, east and north edges](runs/routed.png)
@@ -220,8 +234,8 @@ synthesis and the flow through placement (stopping on an unconstrained
 endpoint, an unmatched constraint, an illegal macro or an unconnected supply),
 `signoff run --early` on the placed database, the floorplan and scan check,
 and the safety port's own testbench (`make port-bench`).
-On a clean clone of commit b29985a with an empty HOME and no other
-environment than the PATH it passed in 13.0 minutes (778 s) on this machine
+On a clean clone of commit 86f5735 with an empty HOME and no other
+environment than the PATH it passed in 12.6 minutes (754 s) on this machine
 beside a detailed route (10.0 minutes for commit d42c35b beside a global
 route), within its 20-minute aim (8.2 minutes for commit
 158bd20 alone on the machine; 18.2 minutes for commit e06f728 on an earlier
