@@ -115,3 +115,50 @@ an access point::
 
 The stage's loop started the second attempt at 15:56 with that pin's net
 routed afresh. It was still running when this record was written.
+
+Room for the remaining misses
+-----------------------------
+
+Read in a scratch session over the repaired database (SS and FF loaded,
+unchanged nets on the SPEF, the others estimated; setup with the envelope
+derates, hold with FF's), each of the 20 failing endpoints against the
+worst setup slack of the paths that its register launches and the worst
+hold slack at FF of the paths into it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoint register
+     - setup in (ps)
+     - setup out (ps)
+     - hold in at FF (ps)
+   * - ``lens_shading.product_low[65]``
+     - -9.4
+     - +561.2
+     - +39.2
+   * - ``lens_shading.start_values[2][30]``, ``[1][30]``, ``[3][30]``
+     - -8.3, -8.0, -6.5
+     - +397.6, +405.9, +413.1
+     - +16.0, +16.0, +14.3
+   * - ``defect_correction.pixel[1].kernel.layer3[99]``, ``[104]``, ``[98]``, ``[102]``
+     - -6.2, -5.2, -4.7, -4.5
+     - +427.3, +434.1, +379.1, +369.8
+     - +40.7, +32.3, +17.0, +28.7
+   * - ``lens_shading.partial_high[19]``
+     - -3.5
+     - +581.0
+     - +29.3
+   * - ``layer3[107]``, ``[106]``, ``[100]``, ``[105]``, ``[101]``, ``[103]``, ``[108]``
+     - -3.5, -3.1, -2.6, -2.4, -2.1, -1.5, -0.0
+     - +353.7, +326.5, +418.0, +353.0, +420.1, +385.7, +411.0
+     - +33.5, +33.1, +9.8, +17.2, +13.1, +29.5, +26.4
+   * - ``sort1[80]``, ``[81]``, ``[73]``, ``[75]``
+     - -2.0, -0.9, -0.7, -0.2
+     - +233.4, +217.4, +33.5, +25.5
+     - +18.0, +36.0, +31.9, +30.9
+
+Every one of them could take its clock later by its miss and keep setup on
+the paths it launches and hold on the paths into it (the tightest,
+``layer3[100]``, has 9.8 ps of hold for a 2.6 ps miss). A delay on those
+registers' clock pins after the branch move is the next step; the flow has
+no such step yet.
