@@ -1,5 +1,5 @@
-Late clock branches moved in the ECO, and run 022 signed off
-===========================================================
+Late clock branches moved in the ECO, and run 022's route signed off
+====================================================================
 
 Run 022's route (run record 022) missed setup at SS by 57.4 ps on its
 extracted wires, and 117 of its 122 failing endpoints were launched by
@@ -114,7 +114,30 @@ an access point::
     [ERROR DRT-1231] Pin context_banks.banks\[2\].patterns\[2\]$_DFF_P_/D does not have access point
 
 The stage's loop started the second attempt at 15:56 with that pin's net
-routed afresh. It was still running when this record was written.
+routed afresh. It passed the third pass this time and ended with no
+violations after 88.9 minutes (passes: 1,739, 757, 735 violations, then
+down to 0 in the stubborn-tiles passes), at a peak of 36.9 GB.
+
+Finished database
+-----------------
+
+Finishing, GDS and the views followed in a few minutes. On the finished
+database's SPEF (the finishing stage and the views, one session a corner)::
+
+    Timing: setup WNS -13.7 ps, TNS -236.1 ps at SS with extracted parasitics, scan_en left out
+    Views func SS: setup WNS -13.7 ps, TNS -236.1 ps, hold WNS 2.0 ps, TNS 0.0 ps
+    Views func TT: setup WNS 63.0 ps, TNS 0.0 ps, hold WNS 8.6 ps, TNS 0.0 ps
+    Views func FF: setup WNS 82.2 ps, TNS 0.0 ps, hold WNS -4.9 ps, TNS -10.1 ps
+    Views shift SS: setup WNS 605.8 ps, TNS 0.0 ps, hold WNS 9.3 ps, TNS 0.0 ps
+
+The worst setup path is run 022's: ``window_pixels[229]`` to
+``defect_correction.pixel[1].kernel.layer3[99]``, whose launch clock now
+reaches the register at 542.2 ps against 583.9 ps before the ECO (41.7 ps
+sooner), over 837 ps of data path, so the slack went from -57.4 to -13.7 ps.
+The routed feed of the moved branches is slower than its estimate, as the
+trials above found for the old feed, so setup ends 2.5 to 4.3 ps below the
+ECO's own figures; hold at FF ends 4.9 ps short, against +2.0 ps in the
+ECO's session with the new nets estimated.
 
 Room for the remaining misses
 -----------------------------
@@ -162,3 +185,42 @@ the paths it launches and hold on the paths into it (the tightest,
 ``layer3[100]``, has 9.8 ps of hold for a 2.6 ps miss). A delay on those
 registers' clock pins after the branch move is the next step; the flow has
 no such step yet.
+
+Sign-off
+--------
+
+``make signoff SIGNOFF_FLAGS=--record`` then ran the whole sign-off, the drop
+with one source point a bump, and the own checks on the finished database
+side by side. From the whole run's log::
+
+    FAIL  electrical   11 of 13 items passed
+            fail slew/func/SS: 4 pins over; worst wire49180/A 0.07269 ns (at most 0.07), _133391_/B 0.07157 ns (at most 0.07)
+            fail slew/shift/SS: 4 pins over; worst wire49180/A 0.07269 ns (at most 0.07), _133391_/B 0.07157 ns (at most 0.07)
+    FAIL  slack        36 of 39 items passed
+            fail setup/func/SS: -0.013689 ns (at least 0), defect_correction.window.window_pixels[229]$_SDFFE_PP0P_/QN to defect_correction.pixel[1].kernel.layer3[99]$_SDFF_PP0_/D; 30 of 34629 endpoints miss, by 0.2361 ns in all
+            fail hold/func/FF: -0.004943 ns (at least 0), misr[2].bank.signature[0]$_SDFF_PP0_/QN to compare.golden_tap[0].golden_pair[0].golden_half[0].value[44]$_DFF_P_/SI; 7 of 34629 endpoints miss, by 0.01012 ns in all
+            fail hold/shift/FF: -0.004943 ns (at least 0), misr[2].bank.signature[0]$_SDFF_PP0_/QN to compare.golden_tap[0].golden_pair[0].golden_half[0].value[44]$_DFF_P_/SI; 7 of 34622 endpoints miss, by 0.01012 ns in all
+    PASS  clocks       16 of 16 items passed
+
+The other items that had reported when this was written passed: size,
+design, structure, bench, crossings, equiv, coverage, mutants (the same three
+survivors), lvs, placement, gatesim, rtl, grid, drc, parasitics, corners,
+power (116.36 mW), macros, constrained, exceptions, sdc and ir. The drop with
+one source point a bump passed its two items. The own checks::
+
+    CHECK scan_shift PASS 9 of 9 chains shift correctly, 16508 flops
+    CHECK xprop PASS 0 of 485 samples with an unknown control output
+    CHECK slvt_share PASS 6.4% (8331 of 129689 cells) against 25%
+    CHECK skew FAIL 90.4 ps worst spread of register and SRAM clock arrivals against 80 ps
+    CHECK utilization PASS 52.0% as planned against 52% (within 2 points), 57.7% final
+    CHECK derates PASS 6 of 6 mode and corner pairs hold the timing table's derates and limits
+    CHECK clock_layers FAIL 292.4 um of trunk wire off M5 to M7 (161 of 713 trunk nets), 1137 leaf nets
+    CHECK clock_slew FAIL SS 18 of 20561 clock pins over 45 ps, worst 50.5 ps (SPEF); FF 15 of 20561 clock pins over 45 ps, worst 50.0 ps (SPEF)
+    CHECK reserved_m7 PASS 0 shapes in reserved M7 tracks; 130746 routed nets, 54270 special and 0 pin shapes checked
+    CHECK lef_m7 PASS 0 M7 shapes in reserved tracks; 1576 obstruction and 0 pin shapes on M7 checked against 1576 tracks
+
+X propagation passes on the finished database of the current RTL, so its
+pending item is closed. The hold misses at FF are scan paths into the golden
+store (7 endpoints, 10.1 ps in all), which the ECO's hold repair read at +2.0
+ps with the new nets estimated. Where the four data pins over 70 ps at SS
+come from was not read in this session.

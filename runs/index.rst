@@ -399,11 +399,11 @@ from the commit named in the record.
      - none (global route)
      - 0 (detailed route 101.9 min, 37.0 GB)
      - setup misses on defect-correction kernel paths behind a late clock-tree branch (launch 627.5 ps against capture 467.3 ps at global route); X propagation passes on the scan and routed netlists; 21 clock pins still over 45 ps after the ECO's repair (estimates)
-   * - ``023-late-clock-branches``: ECO of 59faad6 (late clock branches moved, setup repair) on run 022's route, ``make signoff``
-     - ECO repaired, its route running at this writing
-     - -11.2 (SS, after the ECO's repair, changed nets estimated)
-     - -23.3
-     - +2.3 at SS, +2.0 at FF (same)
+   * - ``023-late-clock-branches``: ECO of 59faad6 (late clock branches moved, setup repair) on run 022's route, ``make signoff SIGNOFF_FLAGS=--record``
+     - whole signoff run, recorded, own checks
+     - -13.7 (SS, extracted)
+     - -236
+     - +2.0 at SS, -4.9 at FF (7 endpoints)
      - none (global route)
-     - not yet routed
-     - three late branches moved to level-5 trunk nets; 389 cells changed, 347 of them hold buffers
+     - 0 (ECO route 88.9 min at the second attempt, 36.9 GB)
+     - SIGNOFF FAIL (slack, electrical: 4 data pins over 70 ps at SS); three late branches moved; X propagation passes; skew 90.4 ps, 292.4 um of trunk off M5 to M7, 18 clock pins over 45 ps at SS and 15 at FF fail

@@ -51,7 +51,7 @@ asserted, as at power-up, since the mend of the second fault had left it
 unreset and a scan chain ending on it shifted out an unknown after reset. The
 ECO stage now also compares clock pins with 45 ps (commit 4a2ecbe), and the
 own check `clock_slew` judges them at SS and FF. The layout figures in this
-README are release 1.0's, of the old RTL, unless a row names run 021 or 022.
+README are release 1.0's, of the old RTL, unless a row names run 021, 022 or 023.
 
 Run 021 (run record 021) laid out the RTL of d5e9681 from an empty build
 folder. Its route, finished without the post-route ECO and signed off with
@@ -85,15 +85,17 @@ Run 023 (run record 023) is `make signoff SIGNOFF_FLAGS=--record` at commit
 are reused unchanged. Its ECO moves the three branch buffers of the ungated
 tree that came more than 40 ps after the median register at SS (the late
 branch above among them) to level-5 trunk nets, then repairs transitions,
-setup and hold: setup at SS went from -57.4 ps to -11.2 ps (TNS -23.3 ps)
-with the changed nets estimated, hold to +2.3 ps at SS and +2.0 ps at FF,
-with 389 cells changed, 347 of them hold buffers. The first attempt at the
-ECO's detailed route stopped after 70 minutes on a pin without access point
-(DRT-1231, `context_banks.banks[2].patterns[2]/D`); the stage's second
-attempt, with that net routed afresh, was running when this was written, so
-run 023 has no finished database or sign-off verdict yet. Setup is still
-short by up to about 10 ps on twenty endpoints in lens shading and the
-defect-correction kernels, so the slack item is not expected to pass. The
+setup and hold (389 cells changed, 347 of them hold buffers). The ECO's
+detailed route stopped once on a pin without access point (DRT-1231) and
+routed clean at the second attempt (88.9 minutes, 36.9 GB). On the finished
+database sign-off gives **SIGNOFF FAIL**: slack fails (setup -13.7 ps at SS
+on the same kernel path, 30 endpoints, TNS -236 ps; hold -4.9 ps at FF on 7
+endpoints, in both modes) and electrical fails (4 data pins over 70 ps at SS,
+worst 72.7 ps at `wire49180/A`); clocks, drc, lvs and the drop pass, as did
+every other item that had reported when this was written (run record 023). Own checks on the same database: scan shift and X propagation
+pass (the X-propagation pending item is closed); skew 90.4 ps, 292.4 um of
+trunk wire off M5 to M7 on 161 of 713 trunk nets, and 18 clock pins over 45
+ps at SS (worst 50.5 ps) and 15 at FF (worst 50.0 ps) fail. The
 block is not signed off. `signoff/pending` lists each open item.
 
 The closing run (run 020, run record 020: `make signoff SIGNOFF_FLAGS=--record`
