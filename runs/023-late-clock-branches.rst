@@ -220,7 +220,8 @@ one source point a bump passed its two items. The own checks::
     CHECK lef_m7 PASS 0 M7 shapes in reserved tracks; 1576 obstruction and 0 pin shapes on M7 checked against 1576 tracks
 
 X propagation passes on the finished database of the current RTL, so its
-pending item is closed. The hold misses at FF are scan paths into the golden
-store (7 endpoints, 10.1 ps in all), which the ECO's hold repair read at +2.0
-ps with the new nets estimated. Where the four data pins over 70 ps at SS
+pending item is closed. Of the 7 hold misses at FF (10.1 ps in all) the worst
+is the scan path into ``compare.golden_tap[0]...value[44]/SI``; the ECO's
+hold repair read hold at FF at +2.0 ps with the new nets estimated. The other
+six were not read in this session. Where the four data pins over 70 ps at SS
 come from was not read in this session.
