@@ -202,10 +202,15 @@ side by side. From the whole run's log::
             fail hold/shift/FF: -0.004943 ns (at least 0), misr[2].bank.signature[0]$_SDFF_PP0_/QN to compare.golden_tap[0].golden_pair[0].golden_half[0].value[44]$_DFF_P_/SI; 7 of 34622 endpoints miss, by 0.01012 ns in all
     PASS  clocks       16 of 16 items passed
 
-The other items that had reported when this was written passed: size,
-design, structure, bench, crossings, equiv, coverage, mutants (the same three
-survivors), lvs, placement, gatesim, rtl, grid, drc, parasitics, corners,
-power (116.36 mW), macros, constrained, exceptions, sdc and ir. The drop with
+The verdict::
+
+    SIGNOFF FAIL ife (not signed off): 25 passed; failed: slack, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The 25 that passed: size, design, structure, bench, crossings, equiv,
+coverage, mutants (the same three survivors), lvs, placement, gatesim, rtl,
+grid, drc, parasitics, corners, power (116.36 mW), macros, constrained,
+clocks, exceptions, sdc, ir, routing and goals. Its 16 figures are in ``runs/signoff.csv``. ``make signoff``
+reported 42 minutes after the layout was built. The drop with
 one source point a bump passed its two items. The own checks::
 
     CHECK scan_shift PASS 9 of 9 chains shift correctly, 16508 flops

@@ -55,7 +55,7 @@ README are release 1.0's, of the old RTL, unless a row names run 021, 022 or 023
 
 Run 021 (run record 021) laid out the RTL of d5e9681 from an empty build
 folder. Its route, finished without the post-route ECO and signed off with
-`signoff run signoff/ife.toml --record` (figures now in `runs/signoff.csv`),
+`signoff run signoff/ife.toml --record` (figures in `runs/signoff.csv` as of commit c95e073),
 gives **SIGNOFF FAIL**: 25 checks pass, and slack (one hold miss of 0.8 ps at
 SS), electrical (20 data pins over 70 ps at SS, worst 76.6 ps) and clocks
 fail. The first two are what the ECO repairs, and clocks fails only because
@@ -91,8 +91,8 @@ routed clean at the second attempt (88.9 minutes, 36.9 GB). On the finished
 database sign-off gives **SIGNOFF FAIL**: slack fails (setup -13.7 ps at SS
 on the same kernel path, 30 endpoints, TNS -236 ps; hold -4.9 ps at FF on 7
 endpoints, in both modes) and electrical fails (4 data pins over 70 ps at SS,
-worst 72.7 ps at `wire49180/A`); clocks, drc, lvs and the drop pass, as did
-every other item that had reported when this was written (run record 023). Own checks on the same database: scan shift and X propagation
+worst 72.7 ps at `wire49180/A`); the other 25 checks pass, clocks, drc,
+lvs, routing and the drop among them (figures in `runs/signoff.csv`). Own checks on the same database: scan shift and X propagation
 pass (the X-propagation pending item is closed); skew 90.4 ps, 292.4 um of
 trunk wire off M5 to M7 on 161 of 713 trunk nets, and 18 clock pins over 45
 ps at SS (worst 50.5 ps) and 15 at FF (worst 50.0 ps) fail. The
@@ -134,7 +134,7 @@ run record 016 (`make signoff ECO=0` on a clean checkout of commit e06f728
 from an empty build folder, flow of commit 34b255f), whose stages were reused
 unchanged, taken through the post-route ECO, finished, and signed off with
 `signoff run signoff/ife.toml --record`; its figures are in
-`runs/signoff.csv` as of commit 7049351 (the file now holds run 021's).
+`runs/signoff.csv` as of commit 7049351 (the file now holds run 023's).
 
 | Target (specification) | Measured | Where from |
 |---|---|---|
