@@ -1,9 +1,21 @@
 # Post-route ECO: late clock branches, transition, setup and hold repair at FF and SS on extracted parasitics,
 # then incremental routing
+#
+# The ECO runs twice. Its first pass (stage eco) reads the detailed route; its second (stage eco2)
+# reads the first pass's own route, on which only the nets that the first pass changed were routed
+# anew, and adds useful skew ahead of the setup repair. ECO_STAGE names the pass; the pass reads its
+# source's database and writes into its own folder.
+
+set stage $::env(ECO_STAGE)
+if {![dict exists {eco route eco2 eco} $stage]} {
+  error "ECO: unknown stage '$stage' (eco or eco2)"
+}
+set source [dict get {eco route eco2 eco} $stage]
+set dir build/$stage
 
 set timing_corners {SS FF}
 source flow/scripts/session.tcl
-read_db build/route/ife.odb
+read_db build/$source/ife.odb
 set ::clock_tree_built 1
 read_constraints
 
@@ -27,8 +39,8 @@ foreach inst [$block getInsts] {
 set_routing_layers -signal [join $::automotive::signal_range -] -clock [join $::automotive::clock_trunk_range -]
 global_route -start_incremental
 estimate_parasitics -placement
-read_spef -corner SS build/eco/route.spef
-read_spef -corner FF build/eco/route.spef
+read_spef -corner SS $dir/route.spef
+read_spef -corner FF $dir/route.spef
 # The port budgets count from the register whose clock arrival is nearest the mean, which the
 # constraints choose when they are read. Read before the wires, they chose a register 7 ps later
 # at SS than sign-off chooses on the extracted wires, and this session read -11.9 ps of hold at SS
@@ -37,8 +49,8 @@ read_spef -corner FF build/eco/route.spef
 # (run record 014). The SPEF is then read once more, since a port load set after it is timed
 # wrongly until it is read again.
 read_constraints
-read_spef -corner SS build/eco/route.spef
-read_spef -corner FF build/eco/route.spef
+read_spef -corner SS $dir/route.spef
+read_spef -corner FF $dir/route.spef
 
 # Hold is judged at each corner with that corner's derates, as sign-off times it, and setup with
 # the envelope. The timer applies one set of derates to every corner at once, so each figure is
@@ -213,9 +225,9 @@ puts "ECO clock: median register arrival $median ps at SS, $retapped branch buff
 if {$retapped} {
   set_wire_rc -clock -layer $::automotive::clock_wire_layer
   estimate_parasitics -placement
-  spef_without build/eco/route.spef build/eco/branches.spef [dict keys $eco_nets]
-  read_spef -corner SS build/eco/branches.spef
-  read_spef -corner FF build/eco/branches.spef
+  spef_without $dir/route.spef $dir/branches.spef [dict keys $eco_nets]
+  read_spef -corner SS $dir/branches.spef
+  read_spef -corner FF $dir/branches.spef
 }
 report_timing_summary "after the late clock branches, their nets with placement estimates"
 
@@ -356,15 +368,20 @@ foreach inst [$block getInsts] {
   }
 }
 set changed_nets [dict merge $changed_nets $eco_nets]
-set dropped [spef_without build/eco/route.spef build/eco/unchanged.spef [dict keys $changed_nets]]
+set dropped [spef_without $dir/route.spef $dir/unchanged.spef [dict keys $changed_nets]]
 set_wire_rc -clock -layer $::automotive::clock_wire_layer
 estimate_parasitics -placement
-read_spef -corner SS build/eco/unchanged.spef
-read_spef -corner FF build/eco/unchanged.spef
+read_spef -corner SS $dir/unchanged.spef
+read_spef -corner FF $dir/unchanged.spef
 puts "ECO: [dict size $changed_nets] nets of changed cells timed with placement estimates,\
 $dropped of them left out of the SPEF"
 report_timing_summary "with the changed cells' nets estimated"
 set_false_path -setup -from [get_ports scan_en]
+
+# Useful skew, in the second pass only
+if {$stage eq "eco2"} {
+  source flow/scripts/useful_skew.tcl
+}
 
 # Setup repair
 # Setup is repaired with the envelope's derates, on the same wires, ahead of the hold repair, so
@@ -476,7 +493,7 @@ dict for {name net} $touched {
     incr rerouted
   }
 }
-global_route -end_incremental -congestion_report_file build/eco/congestion.rpt
+global_route -end_incremental -congestion_report_file $dir/congestion.rpt
 global_connect
 puts "ECO repair: [llength $changed] new, resized or moved cells,\
 [dict size $touched] nets to route again ($rerouted had wires), [minutes $start] min"
@@ -486,4 +503,4 @@ if {[catch {sta::max_slew_violation_count} over]} {
 }
 puts "ECO repair: $over pins over their transition limit, the new nets with placement estimates"
 
-write_db build/eco/repaired.odb
+write_db $dir/repaired.odb

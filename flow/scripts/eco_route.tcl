@@ -8,7 +8,8 @@
 
 source flow/scripts/session.tcl
 source flow/tech/automotive.tcl
-read_db build/eco/repaired.odb
+set dir build/$::env(ECO_STAGE)
+read_db $dir/repaired.odb
 set block [ord::get_db_block]
 
 proc minutes {start} {
@@ -41,11 +42,11 @@ puts "ECO route: [llength $pins] pins without access in earlier attempts, $set_a
 
 set_routing_layers -signal [join $::automotive::signal_range -] -clock [join $::automotive::clock_trunk_range -]
 set start [clock seconds]
-detailed_route -output_drc build/eco/drc.rpt -verbose 1
+detailed_route -output_drc $dir/drc.rpt -verbose 1
 set violations [drt::detailed_route_num_drvs]
 puts "Detailed route after the ECO: $violations violations, [minutes $start] min"
 if {$violations} {
-  write_db build/eco/failed.odb
-  error "the ECO's detailed route left $violations violations, see build/eco/drc.rpt"
+  write_db $dir/failed.odb
+  error "the ECO's detailed route left $violations violations, see $dir/drc.rpt"
 }
-write_db build/eco/ife.odb
+write_db $dir/ife.odb

@@ -248,7 +248,10 @@ The flow's stages are `make synth`, `floorplan`, `pdn`, `scan`, `place`, `cts`,
 `eco` (on the extracted routed database: branch buffers of the ungated
 clock tree more than 40 ps late at SS moved to another trunk net, then
 transition, setup and hold repair at FF and SS, then incremental routing, retried with the nets of pins that lacked
-an access point routed afresh; `ECO=0` leaves it out), `finish` (fill, final netlist, DEF, SPEF),
+an access point routed afresh), `eco2` (the same ECO on the extracted route of `eco`, with
+useful skew ahead of its setup repair: a register that misses setup at SS takes its clock through a
+buffer in front of its clock pin where the paths that it launches have the setup slack and its inputs
+the hold slack; `ECO=1` finishes after `eco`, `ECO=0` after the detailed route), `finish` (fill, final netlist, DEF, SPEF),
 `gds` (KLayout) and `views` (LEF, Liberty at SS, TT and FF, one session a
 corner, and SDC per mode and corner). Each stage saves `build/<stage>/ife.odb` and reruns
 only when the content of its inputs changes. `make checks` runs the project's
