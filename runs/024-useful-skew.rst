@@ -102,4 +102,41 @@ folder, started when the first pass's route had ended.
 The second pass's repair read and did what the kept trial did (38 registers
 delayed, 69 cells changed, 104 nets to route again; setup +2.4 ps at SS,
 hold +4.8 ps at SS and +2.2 ps at FF with the changed nets estimated) in
-15.8 minutes; its route started at 22:15.
+15.8 minutes; its route routed clean at the first attempt (90.3 minutes,
+84.1 of them in the router's passes, at a peak of 36.8 GB; 602 violations
+after the first pass of the router, 515 after the second, 0 after the sixth).
+The whole ``eco2`` stage took 109 minutes (21:43 to 23:32).
+
+On the finished database, with its SPEF, in a session of this record's own
+that reads the constraints and derates as the ECO does (the envelope's set
+for setup, FF's for hold; ``scan_en``'s setup paths left out, as in the ECO's
+summary):
+
+- setup at SS: -0.45 ps on one endpoint (TNS -0.45 ps), from
+  ``defect_correction.pixel[1].kernel.sort1[74]`` to
+  ``defect_correction.pixel[1].kernel.element5[5]``; the next four endpoints
+  pass by 0.70 to 1.17 ps. ``sort1[74]`` is a register that the second pass
+  delayed (by 24.0 ps, in its third round), judged then to keep 29.3 ps of
+  setup on the paths that it launches against the 27.0 ps that the step
+  asks (the buffer's 24.0 ps and 3 ps). Routed, its launch clock reaches
+  549.8 ps and the path lost the rest. So 3 ps on the launch side was too
+  little where the delayed register's own leaf net is routed again;
+- hold: +4.5 ps at SS, +0.44 ps at FF (``layer3[109]/SI``, a scan input of a
+  delayed register, buffered by the hold repair);
+- no data pin over its transition limit.
+
+The views stage read the same: setup -0.4 ps (TNS -0.4 ps) and hold +4.5 ps
+at SS, setup +66.7 ps and hold +6.7 ps at TT, setup +84.8 ps and hold +0.4
+ps at FF in the function mode; the shift mode at SS passes (setup +605.8 ps,
+hold +9.0 ps).
+
+Next
+----
+
+The one miss is on the launch side of a delayed register, by 0.45 ps, so
+the step's room on that side needs more than 3 ps where the register's
+leaf net is routed again, or a check after the route. A change to
+``useful_skew.tcl`` reruns only the second pass (109 minutes here), since
+the first pass's inputs do not include it. The 17 clock pins over 45 ps at
+SS are inputs of branch buffers whose drivers are already the strongest that
+the ECO offers; splitting their nets belongs to the clock-tree stage.

@@ -407,3 +407,11 @@ from the commit named in the record.
      - none (global route)
      - 0 (ECO route 88.9 min at the second attempt, 36.9 GB)
      - SIGNOFF FAIL (slack, electrical: 4 data pins over 70 ps at SS); three late branches moved; X propagation passes; skew 90.4 ps, 292.4 um of trunk off M5 to M7, 18 clock pins over 45 ps at SS and 15 at FF fail
+   * - ``024-useful-skew``: two-pass ECO of 79fa361 (second pass with useful skew) on run 022's route, ``make signoff SIGNOFF_FLAGS=--record``
+     - whole signoff run, recorded, own checks
+     - -0.4 (SS, extracted)
+     - -0.4
+     - +4.5 at SS, +0.4 at FF
+     - none (global route)
+     - 0 (first pass 85.8 min at the second attempt, second pass 90.3 min at the first, 36.8 GB)
+     - 38 registers take a later clock; the one setup miss is launched by one of them (sort1[74]); first pass repeated byte for byte

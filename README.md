@@ -51,7 +51,7 @@ asserted, as at power-up, since the mend of the second fault had left it
 unreset and a scan chain ending on it shifted out an unknown after reset. The
 ECO stage now also compares clock pins with 45 ps (commit 4a2ecbe), and the
 own check `clock_slew` judges them at SS and FF. The layout figures in this
-README are release 1.0's, of the old RTL, unless a row names run 021, 022 or 023.
+README are release 1.0's, of the old RTL, unless a row names run 021, 022, 023 or 024.
 
 Run 021 (run record 021) laid out the RTL of d5e9681 from an empty build
 folder. Its route, finished without the post-route ECO and signed off with
@@ -98,6 +98,18 @@ trunk wire off M5 to M7 on 161 of 713 trunk nets, and 18 clock pins over 45
 ps at SS (worst 50.5 ps) and 15 at FF (worst 50.0 ps) fail. The
 block is not signed off. `signoff/pending` lists each open item.
 
+Run 024 (run record 024) is `make signoff SIGNOFF_FLAGS=--record` at commit
+79fa361 on a copy of run 022's stages through the detailed route. The ECO now
+runs twice: its first pass repeated run 023's byte for byte, and its second
+pass (`eco2`), on the first pass's extracted route, gives 38 registers that
+missed setup at SS a later clock through a buffer in front of their clock
+pins, then repairs transitions and hold (69 cells changed, 104 nets routed
+again, clean at the first attempt). On the finished database setup at SS is
+-0.4 ps on one endpoint (from `sort1[74]`, a register that the pass delayed,
+to `element5[5]` in `defect_correction.pixel[1]`; run 023: -13.7 ps on 30),
+hold +4.5 ps at SS and +0.4 ps at FF (run 023: -4.9 ps at FF), and no data
+pin is over 70 ps (views stage and run record 024's own session).
+
 The closing run (run 020, run record 020: `make signoff SIGNOFF_FLAGS=--record`
 on a clean clone of commit 01cdfbb from an empty build folder) rebuilt the
 same database: SIGNOFF OPEN on clocks alone, `runs/signoff.csv` equal to run
@@ -110,14 +122,15 @@ the clock-layer report do not.
 
 From an empty build folder, `make signoff ECO=0` took 4 h 14 min on this
 machine in run record 016 (detailed route 97.9 minutes at a peak of 37.6 GB),
-within the five-hour and 40 GB targets; the ECO stage adds 87 minutes (its
-route 79.2 minutes at a peak of 37.3 GB, run 018), so the default `make signoff` from an empty build,
-not yet timed as a whole, is estimated at about five and a half hours. The
+within the five-hour and 40 GB targets; the ECO's first pass adds 87 minutes (its
+route 79.2 minutes at a peak of 37.3 GB, run 018) and its second pass 109
+minutes (its route 90.3 minutes at 36.8 GB, run 024), so the default `make signoff` from an empty build,
+not yet timed as a whole, is estimated at about seven and a half hours. The
 placement still packs the logic band to a density of 0.6 while the north
 strip stays empty, and a trial at 0.5 lost 51 ps of setup at global route
-(run record 016). CI (`.ci/run`) on a clean clone of commit 86f5735, with an
-empty HOME and no other environment than the PATH, passed in 12.6 minutes
-(754 s) on this machine beside run 023's ECO route, within its 20-minute
+(run record 016). CI (`.ci/run`) on a clean clone of commit 79fa361, with an
+empty HOME and no other environment than the PATH, passed in 12.5 minutes
+(752 s) on this machine beside run 024's ECO route, within its 20-minute
 aim.
 
 ![Routed layout of the frozen RTL: twelve macros in one south row, logic above them, pins on the west, east and north edges](runs/routed.png)
@@ -141,8 +154,8 @@ unchanged, taken through the post-route ECO, finished, and signed off with
 | Frame period of a 2048x1536 frame, at most 790,000 cycles | 789,504 (release 1.0: the same) | run `test=workload` of the bench of the current RTL: `signoff run signoff/ife.toml --only lock,design,bench,mutants,coverage` at b29985a (run record 022; the same figures at d5e9681, run record 021) |
 | Self-test slot, at most 4,400 cycles after the last input pixel | 4,139, the worst over all runs, each slot checked against 4,400 (release 1.0: 4,197 over the runs of its bench, and 4,709 for a one-line 2048-pixel frame behind another frame's slot, which its bench did not play) | bench of the current RTL: `signoff run signoff/ife.toml --only lock,design,bench,mutants,coverage` at b29985a (run record 022; the same figures at d5e9681, run record 021) |
 | Alarm within 27 cycles of the last test pixel at tap 4 | 20, the worst over sixteen sclk phases of the `alarm` run (on release 1.0's RTL a hand sweep of 500 phases gave 20 too) | bench of the current RTL: `signoff run signoff/ife.toml --only lock,design,bench,mutants,coverage` at b29985a (run record 022; the same figures at d5e9681, run record 021) |
-| Main clock 943 ps at SS with OCV, aging and 28 ps uncertainty | routed and extracted: setup passes at every corner in both modes, +11.6 ps at SS on noise_filter.window.window_pixels[98] to noise_filter.pixel[2].kernel.weight1[21] (run 016: +12.2 ps); the shift mode, with the resets held by case analysis, passes setup and recovery (+595.2 ps at SS). Run 023 (current RTL, finished database): setup -13.7 ps at SS on window_pixels[229] to defect_correction.pixel[1].kernel.layer3[99], 30 endpoints, TNS -236 ps, open | whole run of run 018 (run record 017: `make signoff` at f700ca3 on the route of run 016); run 023 (run record 023: `make signoff` at 59faad6 on the route of run 022) |
-| Hold at FF, 8 ps uncertainty | routed and extracted: passes at every corner in both modes, +1.8 ps at FF (compare.reply_read_data[126] to compare.captured_write_data_q[65]) and +4.8 ps at SS (scan_in[7] to context_banks.banks[5].black_a[0]). Run 017, before the ECO timed the changed cells' nets with estimates: -1.6 ps at FF on 3 endpoints. Run 023: -4.9 ps at FF on 7 endpoints in both modes, the worst the scan path from misr[2].bank.signature[0] to compare.golden_tap[0].golden_pair[0].golden_half[0].value[44]/SI, open | whole run of run 018 (run record 017: `make signoff` at f700ca3 on the route of run 016); run 023 (run record 023) |
+| Main clock 943 ps at SS with OCV, aging and 28 ps uncertainty | routed and extracted: setup passes at every corner in both modes, +11.6 ps at SS on noise_filter.window.window_pixels[98] to noise_filter.pixel[2].kernel.weight1[21] (run 016: +12.2 ps); the shift mode, with the resets held by case analysis, passes setup and recovery (+595.2 ps at SS). Run 023 (current RTL, finished database): setup -13.7 ps at SS on window_pixels[229] to defect_correction.pixel[1].kernel.layer3[99], 30 endpoints, TNS -236 ps. Run 024 (finished database after the second ECO pass): -0.4 ps at SS on defect_correction.pixel[1].kernel.sort1[74] to element5[5], one endpoint, open | whole run of run 018 (run record 017: `make signoff` at f700ca3 on the route of run 016); run 023 (run record 023: `make signoff` at 59faad6 on the route of run 022); run 024 (run record 024: views stage and own session of `make signoff` at 79fa361) |
+| Hold at FF, 8 ps uncertainty | routed and extracted: passes at every corner in both modes, +1.8 ps at FF (compare.reply_read_data[126] to compare.captured_write_data_q[65]) and +4.8 ps at SS (scan_in[7] to context_banks.banks[5].black_a[0]). Run 017, before the ECO timed the changed cells' nets with estimates: -1.6 ps at FF on 3 endpoints. Run 023: -4.9 ps at FF on 7 endpoints in both modes, the worst the scan path from misr[2].bank.signature[0] to compare.golden_tap[0].golden_pair[0].golden_half[0].value[44]/SI. Run 024: passes, +0.4 ps at FF (defect_correction.pixel[1].kernel.layer3[109]/SI) and +4.5 ps at SS | whole run of run 018 (run record 017: `make signoff` at f700ca3 on the route of run 016); run 023 (run record 023); run 024 (run record 024: views stage and own session) |
 | Max transition 70 ps data, 45 ps clock | routed, after the post-route ECO: no data pin over 70 ps at any corner (worst 69.7 ps at SS at wire42954/A, 65.4 ps at TT, 67.4 ps at FF); 10 of 16,512 clock pins over 45 ps at TT, worst 63.4 ps at context_banks.banks[1].gain_b[23], open (clock nets detoured by the global route's guides); clock pins not judged against 45 ps at SS and FF in this run. Run 023 (current RTL, finished database): 4 data pins over 70 ps at SS (worst 72.7 ps at wire49180/A); clock pins over 45 ps: 18 of 20,561 at SS (worst 50.5 ps) and 15 at FF (worst 50.0 ps) (`make check-clock_slew` on each corner's SPEF), open. Run 016 without the ECO: 33 data pins over at SS, 5 at TT, 4 at FF; run 013: 378 | whole run of run 018 (run record 017: `make signoff` at f700ca3 on the route of run 016) |
 | Clock skew within 80 ps | routed, with the SPEF: 105.8 ps at SS (widest of late and early spreads, SRAMs included; `make check-skew`), open (run 013: 106.4 ps). Three attempts at the clock-tree stage reached 88.7 to 95.3 ps there and were not kept (run 009); a placement at density 0.5 gave 78.5 ps at the clock tree but lost 51 ps of setup (run 016); padding the context banks' cells gave 94.7 ps against 119.7 with placement estimates and better timing at global route, not yet routed (run record 019). Run 023 (current RTL, finished database, its ECO moving three late branches): 90.4 ps at SS, open | whole run of run 018 (run record 017: `make signoff` at f700ca3 on the route of run 016); attempts in runs 009 and 016; run 023 (run record 023) |
 | SLVT at most 25% of instances | 5.6%, 7,337 of 130,146 cells (`make check-slvt_share`) | run 018 (finished database of `make signoff` at f700ca3, route of run 016) |
@@ -154,7 +167,7 @@ unchanged, taken through the post-route ECO, finished, and signed off with
 | Planned size about 50,000 cells, BANDS 2 to 8 | 100,780 cells at BANDS=2 on this machine's Yosys 0.69 (101,134 at the freeze; first synthesis 106,207 at 2, 112,694 at 4, 125,180 at 8) | synthesis in whole run of run 018 (run record 017: `make signoff` at f700ca3 on the route of run 016); runs 001 and 008 |
 | Bench coverage 90% of lines and branches | 98.9% lines, 98.6% branches | bench of the current RTL: `signoff run signoff/ife.toml --only lock,design,bench,mutants,coverage` at b29985a (run record 022; the same figures at d5e9681, run record 021) |
 | Mutants 85% of 30, 70% of 20 in control logic | 28 of 30, 19 of 20 (three survivors, listed in `doc/verification.rst`) | bench of the current RTL: `signoff run signoff/ife.toml --only lock,design,bench,mutants,coverage` at b29985a (run record 022; the same figures at d5e9681, run record 021) |
-| `make signoff` from an empty build within 5 hours, detailed route under 40 GB | `make signoff ECO=0` 4 h 14 min, detailed route 97.9 min at 37.6 GB (run 016); the post-route ECO, now in the default flow, adds 87 min (its route 79.2 min at 37.3 GB, run 018), so the default `make signoff` from an empty build is about 5 h 40 min alone; timed as a whole in run 020 (clean clone of 01cdfbb, empty build, machine shared with other runs): 6 h 03 min, peak 39.4 GB; over the target | whole runs of runs 016, 018 and 020 |
+| `make signoff` from an empty build within 5 hours, detailed route under 40 GB | `make signoff ECO=0` 4 h 14 min, detailed route 97.9 min at 37.6 GB (run 016); the post-route ECO's first pass adds 87 min (its route 79.2 min at 37.3 GB, run 018) and its second pass (`eco2`, since commit 79fa361) 109 min (its route 90.3 min at 36.8 GB, run 024), so the default `make signoff` from an empty build is about 7 h 30 min alone; with the first pass only it was timed as a whole in run 020 (clean clone of 01cdfbb, empty build, machine shared with other runs): 6 h 03 min, peak 39.4 GB; over the target | whole runs of runs 016, 018 and 020; run 024 (run record 024) |
 
 Worst paths of the same run, per mode and corner:
 
@@ -236,8 +249,8 @@ synthesis and the flow through placement (stopping on an unconstrained
 endpoint, an unmatched constraint, an illegal macro or an unconnected supply),
 `signoff run --early` on the placed database, the floorplan and scan check,
 and the safety port's own testbench (`make port-bench`).
-On a clean clone of commit 86f5735 with an empty HOME and no other
-environment than the PATH it passed in 12.6 minutes (754 s) on this machine
+On a clean clone of commit 79fa361 with an empty HOME and no other
+environment than the PATH it passed in 12.5 minutes (752 s) on this machine
 beside a detailed route (10.0 minutes for commit d42c35b beside a global
 route), within its 20-minute aim (8.2 minutes for commit
 158bd20 alone on the machine; 18.2 minutes for commit e06f728 on an earlier
@@ -269,9 +282,11 @@ by side. From an empty build folder on this machine (15 cores, 47 GB, eight
 threads a stage and for the router) `make signoff ECO=0` took 4 h 14 min in
 run record 016: 80 minutes of global route and repair, 97.9 minutes of
 detailed route at a peak of 37.6 GB, and 37 minutes of sign-off after the
-layout. The ECO stage adds its repair and a second pass of the router over the
+layout. The ECO's first pass adds its repair and a second pass of the router over the
 whole die (87 minutes in run 018 of run record 017, 79.2 of them routing, at a
-peak of 37.3 GB), so the default `make signoff` from an empty build is estimated
-at about five and a half hours, over the five-hour target; it has not been
-timed as a whole. At 14 threads (`ROUTE_THREADS=14`) the detailed route went
+peak of 37.3 GB; 160 minutes in run 024, whose first route attempt stopped on
+DRT-1231 after 63 minutes), and its second pass (`eco2`) as much again (109
+minutes in run 024, 90.3 of them routing, at a peak of 36.8 GB), so the default
+`make signoff` from an empty build is estimated at about seven and a half hours,
+over the five-hour target; it has not been timed as a whole. At 14 threads (`ROUTE_THREADS=14`) the detailed route went
 into swap at 47.8 GB (run record 010), so the default stays at 8.
