@@ -130,13 +130,29 @@ at SS, setup +66.7 ps and hold +6.7 ps at TT, setup +84.8 ps and hold +0.4
 ps at FF in the function mode; the shift mode at SS passes (setup +605.8 ps,
 hold +9.0 ps).
 
+Sign-off (``make signoff SIGNOFF_FLAGS=--record``, 41 minutes after the
+layout was built) gives SIGNOFF FAIL: 27 checks pass, electrical among them
+(no data pin over 70 ps), and slack fails on setup in the function mode at
+SS alone: -0.000445 ns from ``sort1[74]/QN`` to ``element5[5]/D``, 1 of
+34,629 endpoints. ``runs/signoff.csv`` holds its figures. The project's own
+checks on the same database: scan shift (9 of 9 chains), X propagation (0
+of 485 samples), SLVT share (6.4%), utilization (52.0% as planned), derates,
+reserved M7 tracks and the abstract's M7 pass; skew fails at 108.9 ps (run
+023: 90.4 ps), since the 38 registers delayed on purpose count in the
+spread; clock layers fail with 300.6 um on 161 of 719 trunk nets; clock
+slew fails with 18 of 20,649 clock pins over 45 ps at SS (worst 49.6 ps)
+and 12 at FF (worst 48.7 ps).
+
 Next
 ----
 
 The one miss is on the launch side of a delayed register, by 0.45 ps, so
-the step's room on that side needs more than 3 ps where the register's
+the step needs more than 3 ps of room on that side where the register's
 leaf net is routed again, or a check after the route. A change to
 ``useful_skew.tcl`` reruns only the second pass (109 minutes here), since
-the first pass's inputs do not include it. The 17 clock pins over 45 ps at
-SS are inputs of branch buffers whose drivers are already the strongest that
-the ECO offers; splitting their nets belongs to the clock-tree stage.
+the first pass's inputs do not include it. The skew check counts the
+registers delayed on purpose in its spread and does not yet report the
+tree's spread apart from them. The 17 clock pins over 45 ps at SS that the
+second pass read are inputs of branch buffers whose drivers are already the
+strongest that the ECO offers; splitting their nets belongs to the
+clock-tree stage.

@@ -414,4 +414,4 @@ from the commit named in the record.
      - +4.5 at SS, +0.4 at FF
      - none (global route)
      - 0 (first pass 85.8 min at the second attempt, second pass 90.3 min at the first, 36.8 GB)
-     - 38 registers take a later clock; the one setup miss is launched by one of them (sort1[74]); first pass repeated byte for byte
+     - SIGNOFF FAIL (slack alone: setup -0.445 ps at SS, 1 endpoint, launched by one of the 38 registers that take a later clock); electrical passes; first pass repeated byte for byte; skew 108.9 ps, 300.6 um of trunk off M5 to M7, 18 clock pins over 45 ps at SS and 12 at FF fail

@@ -108,7 +108,15 @@ again, clean at the first attempt). On the finished database setup at SS is
 -0.4 ps on one endpoint (from `sort1[74]`, a register that the pass delayed,
 to `element5[5]` in `defect_correction.pixel[1]`; run 023: -13.7 ps on 30),
 hold +4.5 ps at SS and +0.4 ps at FF (run 023: -4.9 ps at FF), and no data
-pin is over 70 ps (views stage and run record 024's own session).
+pin is over 70 ps (views stage and run record 024's own session). Sign-off
+gives **SIGNOFF FAIL**: 27 checks pass, electrical, clocks, drc, lvs, routing
+and the drop among them, and slack fails on that one endpoint alone (-0.445
+ps at SS in the function mode; figures in `runs/signoff.csv`). Own checks on
+the same database: scan shift, X propagation, SLVT share, utilization,
+derates and both M7 checks pass; skew 108.9 ps (the delayed registers
+included), 300.6 um of trunk wire off M5 to M7 on 161 of 719 trunk nets, and
+18 clock pins over 45 ps at SS (worst 49.6 ps) and 12 at FF (worst 48.7 ps)
+fail. The block is not signed off.
 
 The closing run (run 020, run record 020: `make signoff SIGNOFF_FLAGS=--record`
 on a clean clone of commit 01cdfbb from an empty build folder) rebuilt the
@@ -154,15 +162,15 @@ unchanged, taken through the post-route ECO, finished, and signed off with
 | Frame period of a 2048x1536 frame, at most 790,000 cycles | 789,504 (release 1.0: the same) | run `test=workload` of the bench of the current RTL: `signoff run signoff/ife.toml --only lock,design,bench,mutants,coverage` at b29985a (run record 022; the same figures at d5e9681, run record 021) |
 | Self-test slot, at most 4,400 cycles after the last input pixel | 4,139, the worst over all runs, each slot checked against 4,400 (release 1.0: 4,197 over the runs of its bench, and 4,709 for a one-line 2048-pixel frame behind another frame's slot, which its bench did not play) | bench of the current RTL: `signoff run signoff/ife.toml --only lock,design,bench,mutants,coverage` at b29985a (run record 022; the same figures at d5e9681, run record 021) |
 | Alarm within 27 cycles of the last test pixel at tap 4 | 20, the worst over sixteen sclk phases of the `alarm` run (on release 1.0's RTL a hand sweep of 500 phases gave 20 too) | bench of the current RTL: `signoff run signoff/ife.toml --only lock,design,bench,mutants,coverage` at b29985a (run record 022; the same figures at d5e9681, run record 021) |
-| Main clock 943 ps at SS with OCV, aging and 28 ps uncertainty | routed and extracted: setup passes at every corner in both modes, +11.6 ps at SS on noise_filter.window.window_pixels[98] to noise_filter.pixel[2].kernel.weight1[21] (run 016: +12.2 ps); the shift mode, with the resets held by case analysis, passes setup and recovery (+595.2 ps at SS). Run 023 (current RTL, finished database): setup -13.7 ps at SS on window_pixels[229] to defect_correction.pixel[1].kernel.layer3[99], 30 endpoints, TNS -236 ps. Run 024 (finished database after the second ECO pass): -0.4 ps at SS on defect_correction.pixel[1].kernel.sort1[74] to element5[5], one endpoint, open | whole run of run 018 (run record 017: `make signoff` at f700ca3 on the route of run 016); run 023 (run record 023: `make signoff` at 59faad6 on the route of run 022); run 024 (run record 024: views stage and own session of `make signoff` at 79fa361) |
+| Main clock 943 ps at SS with OCV, aging and 28 ps uncertainty | routed and extracted: setup passes at every corner in both modes, +11.6 ps at SS on noise_filter.window.window_pixels[98] to noise_filter.pixel[2].kernel.weight1[21] (run 016: +12.2 ps); the shift mode, with the resets held by case analysis, passes setup and recovery (+595.2 ps at SS). Run 023 (current RTL, finished database): setup -13.7 ps at SS on window_pixels[229] to defect_correction.pixel[1].kernel.layer3[99], 30 endpoints, TNS -236 ps. Run 024 (finished database after the second ECO pass): -0.445 ps at SS on defect_correction.pixel[1].kernel.sort1[74] to element5[5], 1 of 34,629 endpoints (sign-off), open | whole run of run 018 (run record 017: `make signoff` at f700ca3 on the route of run 016); run 023 (run record 023: `make signoff` at 59faad6 on the route of run 022); run 024 (run record 024: whole run of `make signoff` at 79fa361) |
 | Hold at FF, 8 ps uncertainty | routed and extracted: passes at every corner in both modes, +1.8 ps at FF (compare.reply_read_data[126] to compare.captured_write_data_q[65]) and +4.8 ps at SS (scan_in[7] to context_banks.banks[5].black_a[0]). Run 017, before the ECO timed the changed cells' nets with estimates: -1.6 ps at FF on 3 endpoints. Run 023: -4.9 ps at FF on 7 endpoints in both modes, the worst the scan path from misr[2].bank.signature[0] to compare.golden_tap[0].golden_pair[0].golden_half[0].value[44]/SI. Run 024: passes, +0.4 ps at FF (defect_correction.pixel[1].kernel.layer3[109]/SI) and +4.5 ps at SS | whole run of run 018 (run record 017: `make signoff` at f700ca3 on the route of run 016); run 023 (run record 023); run 024 (run record 024: views stage and own session) |
-| Max transition 70 ps data, 45 ps clock | routed, after the post-route ECO: no data pin over 70 ps at any corner (worst 69.7 ps at SS at wire42954/A, 65.4 ps at TT, 67.4 ps at FF); 10 of 16,512 clock pins over 45 ps at TT, worst 63.4 ps at context_banks.banks[1].gain_b[23], open (clock nets detoured by the global route's guides); clock pins not judged against 45 ps at SS and FF in this run. Run 023 (current RTL, finished database): 4 data pins over 70 ps at SS (worst 72.7 ps at wire49180/A); clock pins over 45 ps: 18 of 20,561 at SS (worst 50.5 ps) and 15 at FF (worst 50.0 ps) (`make check-clock_slew` on each corner's SPEF), open. Run 016 without the ECO: 33 data pins over at SS, 5 at TT, 4 at FF; run 013: 378 | whole run of run 018 (run record 017: `make signoff` at f700ca3 on the route of run 016) |
-| Clock skew within 80 ps | routed, with the SPEF: 105.8 ps at SS (widest of late and early spreads, SRAMs included; `make check-skew`), open (run 013: 106.4 ps). Three attempts at the clock-tree stage reached 88.7 to 95.3 ps there and were not kept (run 009); a placement at density 0.5 gave 78.5 ps at the clock tree but lost 51 ps of setup (run 016); padding the context banks' cells gave 94.7 ps against 119.7 with placement estimates and better timing at global route, not yet routed (run record 019). Run 023 (current RTL, finished database, its ECO moving three late branches): 90.4 ps at SS, open | whole run of run 018 (run record 017: `make signoff` at f700ca3 on the route of run 016); attempts in runs 009 and 016; run 023 (run record 023) |
+| Max transition 70 ps data, 45 ps clock | routed, after the post-route ECO: no data pin over 70 ps at any corner (worst 69.7 ps at SS at wire42954/A, 65.4 ps at TT, 67.4 ps at FF); 10 of 16,512 clock pins over 45 ps at TT, worst 63.4 ps at context_banks.banks[1].gain_b[23], open (clock nets detoured by the global route's guides); clock pins not judged against 45 ps at SS and FF in this run. Run 023 (current RTL, finished database): 4 data pins over 70 ps at SS (worst 72.7 ps at wire49180/A); clock pins over 45 ps: 18 of 20,561 at SS (worst 50.5 ps) and 15 at FF (worst 50.0 ps) (`make check-clock_slew` on each corner's SPEF), open. Run 024: electrical passes in sign-off (no data pin over 70 ps); clock pins over 45 ps: 18 of 20,649 at SS (worst 49.6 ps) and 12 at FF (worst 48.7 ps), open. Run 016 without the ECO: 33 data pins over at SS, 5 at TT, 4 at FF; run 013: 378 | whole run of run 018 (run record 017: `make signoff` at f700ca3 on the route of run 016) |
+| Clock skew within 80 ps | routed, with the SPEF: 105.8 ps at SS (widest of late and early spreads, SRAMs included; `make check-skew`), open (run 013: 106.4 ps). Three attempts at the clock-tree stage reached 88.7 to 95.3 ps there and were not kept (run 009); a placement at density 0.5 gave 78.5 ps at the clock tree but lost 51 ps of setup (run 016); padding the context banks' cells gave 94.7 ps against 119.7 with placement estimates and better timing at global route, not yet routed (run record 019). Run 023 (current RTL, finished database, its ECO moving three late branches): 90.4 ps at SS, open. Run 024: 108.9 ps at SS, including the 38 registers that its second ECO pass delays on purpose (useful skew), open | whole run of run 018 (run record 017: `make signoff` at f700ca3 on the route of run 016); attempts in runs 009 and 016; run 023 (run record 023) |
 | SLVT at most 25% of instances | 5.6%, 7,337 of 130,146 cells (`make check-slvt_share`) | run 018 (finished database of `make signoff` at f700ca3, route of run 016) |
 | Scan shift through every chain; no unknown control output after reset | 9 of 9 chains shift, 16,504 flops; 0 of 485 samples unknown in Icarus | `make check-scan_shift`, `check-xprop` on run 018 (finished database of `make signoff` at f700ca3, route of run 016) |
 | 1.5:1 outline at 52% utilization | die 303.37 x 202.23 um (61,351 um2), core 299.05 x 197.91 um, 52.0% as planned (57.5% final) | floorplan of e384ed4, `doc/plan.rst`; `make check-utilization` on run 018 (finished database of `make signoff` at f700ca3, route of run 016) |
 | One third of the M7 tracks reserved | routed: no M7 wire, via landing or pin on a reserved track (`make check-reserved_m7`: 0 shapes, 131,222 routed nets and 54,270 supply shapes checked); the LEF abstract leaves all 1,580 reserved tracks open (`make check-lef_m7`) | run 018 (finished database of `make signoff` at f700ca3, route of run 016); excerpts in `runs/017-reports.rst` |
-| Clock routing above the leaf buffers on M5 to M7 | routed: 317.2 um of trunk wire off M5 to M7 on 158 of 815 trunk nets besides pin access (`make check-clock_layers` fails); open (run 016 before the ECO: 255.4 um; run 013: 261.7 um). The ECO's route reworks every work unit and lays trunk runs on M4 beneath their M6 guides as the main route does (run 013). Run 023: 292.4 um on 161 of 713 trunk nets, open | run 018 (finished database of `make signoff` at f700ca3, route of run 016); excerpts in `runs/017-reports.rst`; run 023 (run record 023) |
+| Clock routing above the leaf buffers on M5 to M7 | routed: 317.2 um of trunk wire off M5 to M7 on 158 of 815 trunk nets besides pin access (`make check-clock_layers` fails); open (run 016 before the ECO: 255.4 um; run 013: 261.7 um). The ECO's route reworks every work unit and lays trunk runs on M4 beneath their M6 guides as the main route does (run 013). Run 023: 292.4 um on 161 of 713 trunk nets; run 024: 300.6 um on 161 of 719, open | run 018 (finished database of `make signoff` at f700ca3, route of run 016); excerpts in `runs/017-reports.rst`; run 023 (run record 023) |
 | Static drop within 2.5% per rail | VDD 0.89% (6.22 mV), VSS 1.35% (9.47 mV) with points over each pad, at 116.5 mW; 1.48% and 2.10% with one point a bump; passes (run 008, old grid: VSS 2.91%). SRAM power is the specification's figure, so these are estimates | whole run of run 018 (run record 017: `make signoff` at f700ca3 on the route of run 016) |
 | Planned size about 50,000 cells, BANDS 2 to 8 | 100,780 cells at BANDS=2 on this machine's Yosys 0.69 (101,134 at the freeze; first synthesis 106,207 at 2, 112,694 at 4, 125,180 at 8) | synthesis in whole run of run 018 (run record 017: `make signoff` at f700ca3 on the route of run 016); runs 001 and 008 |
 | Bench coverage 90% of lines and branches | 98.9% lines, 98.6% branches | bench of the current RTL: `signoff run signoff/ife.toml --only lock,design,bench,mutants,coverage` at b29985a (run record 022; the same figures at d5e9681, run record 021) |
