@@ -141,11 +141,11 @@ empty HOME and no other environment than the PATH, passed in 12.5 minutes
 (752 s) on this machine beside run 024's ECO route, within its 20-minute
 aim.
 
-![Routed layout of the frozen RTL: twelve macros in one south row, logic above them, pins on the west, east and north edges](runs/routed.png)
+![Routed layout of the current RTL: twelve macros in one south row, logic above them, pins on the west, east and north edges](runs/routed.png)
 
-Signal and clock wires of the finished database (`make picture`) of run 018
-(run record 017: the route of run record 016, flow of commit 34b255f, taken
-through the post-route ECO of commit f700ca3). Supply straps are not drawn.
+Signal and clock wires of the finished database (`make picture`) of run 024
+(run record 024: the current RTL, route of run 022, taken through both passes
+of the post-route ECO of commit 79fa361). Supply straps are not drawn.
 
 ## Targets and measured results
 
