@@ -561,8 +561,9 @@ the error word alone.
 
 The error word is 0xFFFFFFFF with ``sfy_rsp_last`` set. An error word that is
 the whole answer to a request is presented right after the ``sclk`` edge that
-took the request, or, for a request taken at the first or second ``sclk`` edge
-after ``rst_n`` falls, right after the third. It ends a packet early when the main domain is reset during
+took the request, or, for a request for context 0 to 11 taken at the first or
+second ``sclk`` edge after ``rst_n`` falls, right after the third. It ends a
+packet early when the main domain is reset during
 the packet, after any word already presented or in the crossing (at most two
 words), and it is the whole answer to a request that was taken at one of the
 first three ``sclk`` edges after ``rst_n`` falls. A normal packet never ends
