@@ -16,11 +16,19 @@ set skew_buffer BUFx2_ASAP7_75t_L
 # Setup slack sought at SS, in ps: the nets that this pass changes are routed after it, and on run
 # record 023's first pass the route took 2.5 ps more from the worst path than its estimates.
 set skew_setup_margin 3.0
-# Room kept on each side beyond the buffers' delay, in ps
+# Least gain, in ps, in the worse of a register's input and launched slack for which it takes a
+# buffer, and the hold slack kept on its inputs beyond the buffer's delay
 set skew_margin 3.0
+# Clock delay that the route adds to the estimate of a changed leaf net, in ps at SS: on run record
+# 024's route the registers that this step delayed took their clock 5.3 to 9.9 ps later than the
+# estimate of their pass, and the other registers on the leaf nets that it changed up to 7 ps
+# later. The registers that capture paths from a changed clock net take this much more setup
+# uncertainty in this session, and the registers on a changed clock net the same allowance, scaled
+# to FF, in hold uncertainty.
+set skew_route_allowance 10.0
 # At most this many buffers in series in front of one clock pin, and this many rounds
 set skew_depth 2
-set skew_rounds 4
+set skew_rounds 6
 # An input whose paths have this much setup slack at SS may lose hold slack to the buffer: the hold
 # repair that follows delays that input alone, at a cost to its setup that this covers.
 set skew_hold_repair_room 100.0
@@ -67,6 +75,76 @@ proc register_pins {inst direction} {
   return $pins
 }
 
+# Clock pins of the registers on the clock nets that this pass has changed
+proc changed_clock_pins {} {
+  set pins {}
+  foreach name [dict keys $::eco_nets] {
+    set net [$::block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "CLK" && [string match {*DF[FH]*} [[$inst getMaster] getName]]} {
+        lappend pins [sta::find_pin "[$inst getName]/CLK"]
+      }
+    }
+  }
+  return $pins
+}
+
+# The constraints' uncertainty of one kind (setup or hold), which a clock pin's own replaces
+proc constraint_uncertainty {kind} {
+  set sdc [open constraints/func.sdc]
+  set text [read $sdc]
+  close $sdc
+  if {![regexp -line "^set_clock_uncertainty -$kind (\\S+) \\\[all_clocks\\\]\$" $text -> value]} {
+    error "ECO skew: no $kind uncertainty for all clocks in constraints/func.sdc"
+  }
+  return $value
+}
+
+# The route's allowance as setup uncertainty on every register that captures a path, with less
+# than this allowance and the setup margin sought, from a register on a changed clock net. The
+# useful skew's next round and the setup repair that follows then mend these paths as if routed.
+proc mark_route_risk {} {
+  set launch [changed_clock_pins]
+  if {![llength $launch]} return
+  set capture [dict create]
+  foreach path [find_timing_paths -path_delay max -scenes SS -from $launch \
+                  -slack_max [expr {$::skew_setup_margin + 2 * $::skew_route_allowance}] \
+                  -group_path_count 100000 -endpoint_path_count 1] {
+    set iterm [sta::sta_to_db_pin [$path pin]]
+    if {$iterm eq "NULL"} continue
+    set inst [$iterm getInst]
+    if {![string match {*DF[FH]*} [[$inst getMaster] getName]] || [$inst findITerm CLK] eq "NULL"} continue
+    dict set capture [$inst getName] [sta::find_pin "[$inst getName]/CLK"]
+  }
+  set ::route_marked [dict merge $::route_marked $capture]
+  if {[dict size $capture]} {
+    set_clock_uncertainty -setup [expr {[constraint_uncertainty setup] + $::skew_route_allowance}] [dict values $capture]
+  }
+  puts "ECO skew: [dict size $capture] registers capture paths from [llength $launch] registers on changed clock nets\
+    and take $::skew_route_allowance ps more setup uncertainty"
+}
+
+# Worst setup slack at SS of the paths that a register launches, as the route would leave it once
+# the register's clock net is changed: a path to a register that does not yet take the route's
+# allowance in its uncertainty loses it here. Output ports take it too.
+set route_marked [dict create]
+proc launch_room {inst} {
+  set worst 1e9
+  foreach path [find_timing_paths -path_delay max -scenes SS -from [sta::find_pin "[$inst getName]/CLK"] \
+                  -group_path_count 200 -endpoint_path_count 1] {
+    set slack [get_property $path slack]
+    if {$slack eq "" || $slack eq "INF"} continue
+    set iterm [sta::sta_to_db_pin [$path pin]]
+    if {$iterm eq "NULL" || ![dict exists $::route_marked [[$iterm getInst] getName]]} {
+      set slack [expr {$slack - $::skew_route_allowance}]
+    }
+    set worst [expr {min($worst, $slack)}]
+  }
+  return $worst
+}
+
 # Clock arrival of a register: latest (SS, the envelope's late clock derate) and earliest (FF)
 proc clock_arrivals {inst} {
   set pin [sta::find_pin "[$inst getName]/CLK"]
@@ -74,18 +152,23 @@ proc clock_arrivals {inst} {
 }
 
 # The delay that one buffer adds is measured on the first register that takes one (the probe),
-# then judged for the others: its late delay at SS against the setup slack of the paths that the
-# register launches, and its delay at FF against the hold slack of the paths into it. The early
-# derate is the same in the envelope's set and FF's, and hold at FF times the capture clock with
-# FF's late clock derate, so the delay at FF is the early delay scaled by the two derates. An
+# then judged for the others with the largest delay measured so far. Its late delay at SS moves
+# setup slack from the paths that the register launches, as the route would leave them, to its
+# input: the buffer goes in where the worse of the two gains at least skew_margin, so a launched
+# path may come out short, and a later round delays its capture register in turn, or the setup
+# repair mends it. Its delay at SS and at FF is judged against the hold slack of the paths into it. Hold times the capture clock with the
+# late clock derate, so the delay at SS is the late delay itself; the early derate is the same in
+# the envelope's set and FF's, so the delay at FF is the early delay scaled by FF's two. An
 # input short of hold slack is accepted where its setup slack leaves the hold repair room, as a
 # scan input usually does.
 proc useful_skew {} {
-  global block dir changed_nets eco_nets skew_buffer skew_setup_margin skew_margin skew_depth skew_rounds skew_hold_repair_room
+  global block dir changed_nets eco_nets skew_buffer skew_setup_margin skew_margin skew_route_allowance skew_depth skew_rounds \
+    skew_hold_repair_room
   set ff_hold_scale [expr {[dict get $::automotive::derates FF clock_late] /
     [dict get $::automotive::derates FF cell_early]}]
   set delays {}
   set delayed [dict create]
+  mark_route_risk
   for {set round 1} {$round <= $skew_rounds} {incr round} {
     apply_derates envelope
     set missing [setup_missing_registers]
@@ -94,7 +177,7 @@ proc useful_skew {} {
     set launch [dict create]
     set inputs [dict create]
     dict for {inst miss} $missing {
-      dict set launch $inst [worst_pin_slack [register_pins $inst out] slack_max]
+      dict set launch $inst [launch_room $inst]
       dict set inputs $inst [lmap pin [register_pins $inst in] {
         list $pin [worst_pin_slack [list $pin] slack_min] [worst_pin_slack [list $pin] slack_max]
       }]
@@ -123,7 +206,7 @@ proc useful_skew {} {
       foreach entry [dict get $inputs $inst] {
         lassign $entry pin hold_ss setup hold_ff
         set hold_room [expr {min($hold_room, $hold_ff, $hold_ss)}]
-        if {($hold_ff < $early * $ff_hold_scale + $skew_margin || $hold_ss < $early + $skew_margin) &&
+        if {($hold_ff < $early * $ff_hold_scale + $skew_margin || $hold_ss < $late + $skew_margin) &&
             $setup < $skew_hold_repair_room} {
           lappend hold_short [get_full_name $pin]
         }
@@ -131,7 +214,8 @@ proc useful_skew {} {
       set verdict delayed
       if {$depth >= $skew_depth} {
         set verdict "left, $depth buffers already"
-      } elseif {$room_out < $late + $skew_margin} {
+      } elseif {min($skew_setup_margin - $miss + $late, $room_out - $late) <
+                min($skew_setup_margin - $miss, $room_out) + $skew_margin} {
         set verdict "left, too little setup slack after it"
       } elseif {[llength $hold_short]} {
         set verdict "left, too little hold slack on [join $hold_short {, }]"
@@ -173,14 +257,28 @@ proc useful_skew {} {
       lassign [clock_arrivals $inst] late_after early_after
       puts [format "ECO skew: %s takes its clock %.1f ps later at SS, %.1f ps at FF's early edge" [$inst getName] \
         [expr {$late_after - $late_before}] [expr {$early_after - $early_before}]]
+      set measured [list [expr {$late_after - $late_before}] [expr {$early_after - $early_before}]]
       if {![llength $delays]} {
-        set delays [list [expr {$late_after - $late_before}] [expr {$early_after - $early_before}]]
+        set delays $measured
+      } else {
+        set delays [lmap kept $delays new $measured {expr {max($kept, $new)}}]
       }
     }
     puts "ECO skew: round $round, [llength $chosen] registers take their clock through one more buffer"
+    mark_route_risk
     report_timing_summary "after useful skew round $round, changed nets with placement estimates"
     set_false_path -setup -from [get_ports scan_en]
   }
   puts "ECO skew: [dict size $delayed] registers take a later clock"
+
+  # The hold repair that follows keeps the route's allowance, scaled to FF's early edge, on the
+  # registers whose clock nets this pass changed. Both uncertainties stay for the rest of the
+  # session, whose last summary counts them too.
+  if {![llength $delays]} return
+  lassign $delays late early
+  set allowance [expr {$skew_route_allowance * $early * $ff_hold_scale / $late}]
+  set pins [changed_clock_pins]
+  set_clock_uncertainty -hold [expr {[constraint_uncertainty hold] + $allowance}] $pins
+  puts [format "ECO skew: %d registers on changed clock nets take %.1f ps more hold uncertainty" [llength $pins] $allowance]
 }
 useful_skew
