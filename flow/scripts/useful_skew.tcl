@@ -75,20 +75,20 @@ proc register_pins {inst direction} {
   return $pins
 }
 
-# Clock pins of the registers on the clock nets that this pass has changed
-proc changed_clock_pins {} {
-  set pins {}
+# Names of the registers on the clock nets that this pass has changed
+proc changed_clock_registers {} {
+  set names {}
   foreach name [dict keys $::eco_nets] {
     set net [$::block findNet $name]
     if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if {[[$iterm getMTerm] getName] eq "CLK" && [string match {*DF[FH]*} [[$inst getMaster] getName]]} {
-        lappend pins [sta::find_pin "[$inst getName]/CLK"]
+        lappend names [$inst getName]
       }
     }
   }
-  return $pins
+  return $names
 }
 
 # The constraints' uncertainty of one kind (setup or hold), which a clock pin's own replaces
@@ -102,11 +102,41 @@ proc constraint_uncertainty {kind} {
   return $value
 }
 
+# A clock pin's own uncertainty replaces the clock's for setup and hold alike, and a kind not given
+# on the pin counts as zero (in a trial on run record 024's first-pass route, a hold uncertainty
+# alone on 200 clock pins moved setup WNS at SS from -10.8 to +3.9 ps), so both kinds are set on
+# every pin that takes an allowance: the
+# constraints' setup uncertainty plus the route's allowance where the register captures a path at
+# risk, the constraints' hold uncertainty plus the hold allowance where its own clock net changed.
+set hold_marked [dict create]
+set hold_allowance 0.0
+proc set_register_uncertainty {names} {
+  set groups [dict create]
+  set base_setup [constraint_uncertainty setup]
+  set base_hold [constraint_uncertainty hold]
+  foreach name $names {
+    set setup $base_setup
+    if {[dict exists $::route_marked $name]} {
+      set setup [expr {$setup + $::skew_route_allowance}]
+    }
+    set hold $base_hold
+    if {[dict exists $::hold_marked $name]} {
+      set hold [expr {$hold + $::hold_allowance}]
+    }
+    dict lappend groups [list $setup $hold] [sta::find_pin "$name/CLK"]
+  }
+  dict for {values pins} $groups {
+    lassign $values setup hold
+    set_clock_uncertainty -setup $setup $pins
+    set_clock_uncertainty -hold $hold $pins
+  }
+}
+
 # The route's allowance as setup uncertainty on every register that captures a path, with less
 # than this allowance and the setup margin sought, from a register on a changed clock net. The
 # useful skew's next round and the setup repair that follows then mend these paths as if routed.
 proc mark_route_risk {} {
-  set launch [changed_clock_pins]
+  set launch [lmap name [changed_clock_registers] {sta::find_pin "$name/CLK"}]
   if {![llength $launch]} return
   set capture [dict create]
   foreach path [find_timing_paths -path_delay max -scenes SS -from $launch \
@@ -119,9 +149,7 @@ proc mark_route_risk {} {
     dict set capture [$inst getName] [sta::find_pin "[$inst getName]/CLK"]
   }
   set ::route_marked [dict merge $::route_marked $capture]
-  if {[dict size $capture]} {
-    set_clock_uncertainty -setup [expr {[constraint_uncertainty setup] + $::skew_route_allowance}] [dict values $capture]
-  }
+  set_register_uncertainty [dict keys $capture]
   puts "ECO skew: [dict size $capture] registers capture paths from [llength $launch] registers on changed clock nets\
     and take $::skew_route_allowance ps more setup uncertainty"
 }
@@ -276,9 +304,12 @@ proc useful_skew {} {
   # session, whose last summary counts them too.
   if {![llength $delays]} return
   lassign $delays late early
-  set allowance [expr {$skew_route_allowance * $early * $ff_hold_scale / $late}]
-  set pins [changed_clock_pins]
-  set_clock_uncertainty -hold [expr {[constraint_uncertainty hold] + $allowance}] $pins
-  puts [format "ECO skew: %d registers on changed clock nets take %.1f ps more hold uncertainty" [llength $pins] $allowance]
+  set ::hold_allowance [expr {$skew_route_allowance * $early * $ff_hold_scale / $late}]
+  foreach name [changed_clock_registers] {
+    dict set ::hold_marked $name 1
+  }
+  set_register_uncertainty [dict keys $::hold_marked]
+  puts [format "ECO skew: %d registers on changed clock nets take %.1f ps more hold uncertainty" [dict size $::hold_marked] \
+    $::hold_allowance]
 }
 useful_skew
