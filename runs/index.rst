@@ -415,3 +415,11 @@ from the commit named in the record.
      - none (global route)
      - 0 (first pass 85.8 min at the second attempt, second pass 90.3 min at the first, 36.8 GB)
      - SIGNOFF FAIL (slack alone: setup -0.445 ps at SS, 1 endpoint, launched by one of the 38 registers that take a later clock); electrical passes; first pass repeated byte for byte; skew 108.9 ps, 300.6 um of trunk off M5 to M7, 18 clock pins over 45 ps at SS and 12 at FF fail
+   * - ``025-route-allowance``: second ECO pass of a63b317 (useful skew with the route's allowance) on run 024's first pass, ``make signoff SIGNOFF_FLAGS=--record``
+     - whole signoff run, recorded, own checks
+     - +5.4 (SS, extracted)
+     - 0
+     - +4.5 at SS, +0.73 at FF
+     - none (global route)
+     - 0 (second pass 83.4 min at the first attempt, 36.9 GB)
+     - SIGNOFF PASS (28 checks); 56 registers take a later clock; skew 109.0 ps, 299.0 um of trunk off M5 to M7, 18 clock pins over 45 ps at SS and 12 at FF fail (own checks)
