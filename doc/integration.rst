@@ -2,21 +2,20 @@ Bluethroat-IFE integration
 ==========================
 
 Bluethroat-IFE is one pipe of the raw image front end, delivered as a flat hard
-block of 303.372 x 202.230 um in ASAP7. The chip carries two instances of it,
+block of 302.562 x 201.690 um in ASAP7. The chip carries two instances of it,
 one for each pipe. Pixels enter on the west edge from the input mux and leave
 on the east edge to demosaic, and the safety island connects on the north edge.
 The twelve SRAMs stand in one row along the south edge, which has no pins. The
 block routes signals on M2 to M7 and leaves every third M7 track free for the
 SoC's camera fabric, and M8 and M9 carry its supply straps.
 
-The figures below come from the finished layout of the frozen RTL (commit
-e384ed4): the route of run record *A rebuild from an empty build folder:
-timing met, transitions and clock layers open* (flow of commit 34b255f),
-taken through the post-route ECO of commit f700ca3 and finished (run 018 of
-run record *The post-route ECO repairs transitions*). The tables of pins, clock arrivals and scan chains are
-generated from that layout and kept in *Bluethroat-IFE integration tables*,
-and ``make integration-tables`` writes them again from a newer one. The block
-is not yet signed off, and the README lists what is still open. Figures that
+The figures below come from the finished layout of the current RTL (commit
+b29985a), signed off in run 025 of run record *Useful skew with the route's
+allowance, on run 024's first pass* (``make signoff SIGNOFF_FLAGS=--record``
+at commit a63b317, SIGNOFF PASS). The tables of pins, clock arrivals and scan
+chains are generated from that layout and kept in *Bluethroat-IFE integration
+tables*, and ``make integration-tables`` writes them again from a newer one.
+The README lists the project's own checks that are still open. Figures that
 rest on the SRAM Liberty, which is typical only, are marked as estimates.
 
 
@@ -56,9 +55,9 @@ Placement grid
 ~~~~~~~~~~~~~~
 
 M7 is vertical. In the block its tracks lie at x = 0.016 + 0.064k um from the
-west edge, 4,740 of them, and the fabric owns every third one counted from
-the first, at x = 0.016 + 0.192j um (1,580 tracks, the last at 303.184 um).
-The die is 303.372 um wide, which is 1,580 periods of 0.192 um and 0.012 um
+west edge, 4,728 of them, and the fabric owns every third one counted from
+the first, at x = 0.016 + 0.192j um (1,576 tracks, the last at 302.416 um).
+The die is 302.562 um wide, which is 1,575 periods of 0.192 um and 0.162 um
 more.
 
 Take the chip's M7 tracks on the kit's grid from the chip origin (first track
@@ -71,15 +70,15 @@ M7 track (F = 0.016 um), X is a multiple of 0.192 um, for example 1000.128 um.
 Mirroring about the x axis moves nothing along x, so an MX instance follows the
 same rule, and two instances stacked at the same x are both aligned.
 Mirroring about the y axis would reflect the tracks about the middle of the
-block. The reserved set would then start 0.188 um inside the west edge instead
-of 0.016 um, and X would have to be F + 0.004 + 0.192n. The abstract is
+block. The reserved set would then start 0.146 um inside the west edge instead
+of 0.016 um, and X would have to be F + 0.046 + 0.192n. The abstract is
 mirrored with the instance, so only the chip's grid would change.
 
 The pins sit on the kit's M4 tracks (west and east, y = 0.012 + 0.048k) and
 M5 tracks (north, x = 0.012 + 0.048k). A multiple of 0.192 um in x keeps the
 M5 pins on the chip's tracks. In y, an R0 instance is placed at a multiple of
-0.048 um and an MX instance at 0.018 um more than a multiple of 0.048 um,
-because the die height is 0.006 um more than a multiple of 0.048 um.
+0.048 um and an MX instance at 0.030 um more than a multiple of 0.048 um,
+because the die height is 0.042 um more than a multiple of 0.048 um.
 
 For its own signals over the block the chip may use only the reserved M7
 tracks. M1 to M6 and the other M7 tracks belong to the block, and M8 and M9
@@ -110,15 +109,15 @@ in *Bluethroat-IFE integration tables*, section Pins.
      - input mux
      - ``clk``, ``rst_n``, ``pix_in_*``, ``scan_en``, ``test_mode``,
        ``scan_in[8:0]``
-     - 71 on M4, y = 110.076 to 177.276 um
+     - 71 on M4, y = 109.788 to 176.988 um
    * - east
      - demosaic
      - ``pix_out_*``, ``scan_out[8:0]``
-     - 74 on M4, y = 108.636 to 178.716 um
+     - 74 on M4, y = 108.348 to 178.428 um
    * - north
      - safety island
      - ``sclk``, ``srst_n``, ``sfy_*``
-     - 45 on M5, x = 255.180 to 297.420 um
+     - 45 on M5, x = 254.412 to 296.652 um
 
 Pins are 0.024 um wide, 0.192 um deep and 0.96 um apart. In functional use
 ``scan_en`` and ``test_mode`` are tied low, ``scan_in`` is driven to any
@@ -129,7 +128,7 @@ Port budgets
 
 Each budget is the part of the clock period that belongs to the chip, on the
 chip's side of the pin. It counts from the block's budget reference, which is
-the mean of the registers' early and late clock arrivals (527.7 ps at SS for
+the mean of the registers' early and late clock arrivals (485.6 ps at SS for
 ``clk``, tabled under Clocks below). The minimum delay is 0 in both directions,
 so an input must not change before the reference edge, and an output can
 change right after it.
@@ -187,14 +186,14 @@ by case analysis and time no path from them.
 
 The sign-off limits hold the constraints to these budgets and require the
 registers on port paths to lie within 5% of the clock period of the mean
-arrival, 47.2 ps for ``clk``. The layout meets this with 44.0 ps at SS.
+arrival, 47.2 ps for ``clk``. The layout meets this with 20.9 ps at SS.
 
 
 Clocks
 ------
 
-``clk`` enters at the west edge (y = 121.596 um) and runs at 943 ps, 1.06 GHz.
-``sclk`` enters at the north edge (x = 255.180 um) and runs at 5 ns. The two
+``clk`` enters at the west edge (y = 121.308 um) and runs at 943 ps, 1.06 GHz.
+``sclk`` enters at the north edge (x = 254.412 um) and runs at 5 ns. The two
 are asynchronous, and the chip needs no phase relation between them. Both run
 at 10 ns in the shift mode.
 
@@ -211,8 +210,10 @@ must not add it again as a latency. For the chip's clock tree, the block's
 reference of the corner. The neighbours' registers are balanced against the
 block's registers that way, not against the pin.
 
-The spread of ``clk`` arrivals over the registers and SRAMs is 105.8 ps at SS
-on the extracted wires, against the specification's 80 ps. It is an open item.
+The spread of ``clk`` arrivals over the registers and SRAMs is 109.0 ps at SS
+on the extracted wires, against the specification's 80 ps, with 56 registers
+that take their clock later on purpose to meet setup (useful skew). It is an
+open item.
 The latest registers sit behind the clock gates of the context banks and the
 MISRs, which their own part of the tree feeds late.
 
@@ -226,7 +227,7 @@ and vertical M9 straps of 3.2 um, VDD and VSS alternately 5.4 um apart. The M9
 straps are the supply pins, 27 of VDD and 28 of VSS, each net at a 10.8 um
 pitch. M7 holds only short via landings between M6 and M8, all on free tracks.
 The tables and the drop figures below come from the finished layout of run
-record *The changed flow routed*, which has this grid.
+025, which has this grid.
 
 The drop was computed with the chip's bumps on a 50 um pitch for each rail,
 VSS half a pitch from VDD in both directions, so that the two rails form a
@@ -238,14 +239,14 @@ Each 256x128 SRAM is taken at 2.2 mW and the 256x64 at 1.2 mW on top of the
 Liberty's own figure.
 
 For the suggested arrangement the bumps fall the same way on both instances
-when pipe 1 is placed 247.746 um above pipe 0 at the same x, which leaves a
-channel of 45.516 um. An instance that sees its bumps elsewhere needs its
+when pipe 1 is placed 248.286 um above pipe 0 at the same x, which leaves a
+channel of 46.596 um (its bumps then lie 24 nm from where pipe 0's do, since
+the place keeps the pins on the M4 tracks). An instance that sees its bumps elsewhere needs its
 drop computed again with those positions.
 
-The block's own drop, from the whole sign-off run of run 018 of run record
-*The post-route ECO repairs transitions* (``make signoff
-SIGNOFF_FLAGS=--record`` at commit f700ca3), at 116.5 mW on the workload at
-TT:
+The block's own drop, from the whole sign-off run of run 025 (run record
+*Useful skew with the route's allowance, on run 024's first pass*), at 116.5
+mW on the workload at TT:
 
 .. list-table::
    :header-rows: 1
@@ -256,18 +257,18 @@ TT:
      - VSS
      - Limit
    * - Points over each pad
-     - 0.89% (6.22 mV)
-     - 1.35% (9.47 mV)
+     - 0.98% (6.87 mV)
+     - 1.29% (9.0 mV)
      - 2.5%
    * - One point a bump
-     - 1.48% (10.4 mV)
-     - 2.10% (14.7 mV)
+     - 1.47% (10.3 mV)
+     - 2.07% (14.5 mV)
      - 2.5%
 
 These are estimates, because the SRAM power comes from the typical-only
-Liberty. With points over each pad the worst VDD point is at (97.7, 115.8) um
-and the worst VSS point at (20.5, 86.4) um; with one point a bump the worst
-VSS point moves to (33.6, 7.0) um, in the south-west of the macro row. The
+Liberty. With either set of sources the worst VDD point is at (219.3, 86.1)
+um and the worst VSS point at (33.4, 9.2) um, in the south-west of the macro
+row. The
 layout of run record *First full pass of the frozen RTL*, with the earlier
 grid (M8 straps of each net every 21.6 um, M9 straps of 1.6 um), had VSS at
 2.91% with points over each pad.
@@ -377,8 +378,9 @@ it runs the whole flow first: on this machine (15 cores, eight threads a
 stage) the stages to the routed database took 3 h 24 min in run record
 *A rebuild from an empty build folder: timing met, transitions and clock
 layers open* (97.9 minutes of it in the detailed route, at a peak of
-37.6 GB), the post-route ECO 87 minutes in run 018, and finishing, the GDS
-and the views 16 minutes more.
+37.6 GB), the post-route ECO's first pass 87 minutes in run 018 and its
+second pass 104 minutes in run 025, and finishing, the GDS and the views 16
+minutes more.
 
 .. list-table::
    :header-rows: 1
