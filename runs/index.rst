@@ -423,3 +423,11 @@ from the commit named in the record.
      - none (global route)
      - 0 (second pass 83.4 min at the first attempt, 36.9 GB)
      - SIGNOFF PASS (28 checks); 56 registers take a later clock; skew 109.0 ps, 299.0 um of trunk off M5 to M7, 18 clock pins over 45 ps at SS and 12 at FF fail (own checks)
+   * - ``026-release-2.0``: ``signoff run signoff/ife.toml --release`` at d658418 on run 025's finished database
+     - release run
+     - +5.4 (SS, extracted)
+     - 0
+     - +4.5 at SS, +0.73 at FF
+     - none (global route)
+     - 0
+     - SIGNOFF PASS (29 checks, record 18 of 18 figures within 2%); own checks skew, clock layers and clock slew open

@@ -10,8 +10,11 @@ compares those with golden values, so that a fault in the live datapath raises
 `sfy_alarm` on the safety island's clock within a fixed slot. The block is built
 flat in ASAP7 at 1.06 GHz (943 ps) with automotive derates.
 
-**Status: the current RTL signs off (run 025, SIGNOFF PASS); three of the
-project's own layout checks and the run-time target are open.**
+**Status: release 2.0, the current RTL, signs off (SIGNOFF PASS); three of
+the project's own layout checks and the run-time target are open.** Release
+2.0 is the finished database of run 025; its release run (run 026, run record
+026: `signoff run signoff/ife.toml --release` at commit d658418) gives
+**SIGNOFF PASS**, 29 checks, with the figures of run 025.
 
 Run 025 (run record 025) is `make signoff SIGNOFF_FLAGS=--record` at commit
 a63b317. Its stages through the detailed route are run 022's (run record
