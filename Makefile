@@ -119,6 +119,7 @@ build/cts/inputs.sha: $(cts_reads)
 build/groute/inputs.sha: $(groute_reads)
 build/route/inputs.sha: $(route_reads)
 build/eco/inputs.sha: $(eco_reads)
+build/eco2/inputs.sha: $(eco2_reads)
 build/finish/inputs.sha: $(finish_reads)
 build/finish/ife.def build/finish/ife.spef build/finish/ife.v build/finish/ife_pg.v: build/finish/ife.odb
 
