@@ -375,12 +375,11 @@ Hand-off views
 ``make handoff`` builds every view from the finished layout and collects them
 in one folder with a short note of their figures. From an empty build folder
 it runs the whole flow first: on this machine (15 cores, eight threads a
-stage) the stages to the routed database took 3 h 24 min in run record
-*A rebuild from an empty build folder: timing met, transitions and clock
-layers open* (97.9 minutes of it in the detailed route, at a peak of
-37.6 GB), the post-route ECO's first pass 87 minutes in run 018 and its
-second pass 104 minutes in run 025, and finishing, the GDS and the views 16
-minutes more.
+stage) the stages to the routed database took 4 h 18 min in run record
+*make signoff from an empty build folder at 1a6392e* (106.5 minutes of it in
+the detailed route, at a peak of 37.0 GB), the post-route ECO's first pass
+160 minutes in run 024 and its second pass 104 minutes in run 025, and
+finishing, the GDS and the views 16 minutes more.
 
 .. list-table::
    :header-rows: 1

@@ -431,3 +431,11 @@ from the commit named in the record.
      - none (global route)
      - 0
      - SIGNOFF PASS (29 checks, record 18 of 18 figures within 2%); own checks skew, clock layers and clock slew open
+   * - ``027-make-signoff-from-empty``: ``make signoff`` at 1a6392e from an empty build folder
+     - first ECO pass's route (ended there; no sign-off)
+     - -57.4 (SS, extracted, before the ECO)
+     - -2,779
+     - +1.3 at SS, -3.4 at FF (before the ECO)
+     - none (global route)
+     - 0 (detailed route 106.5 min, 37.0 GB)
+     - run 022's figures at every stage and run 024's at the first ECO pass's repair; 4 h 18 min to the routed database; CI 524 s

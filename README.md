@@ -67,18 +67,21 @@ resets are asserted, as at power-up. The layout figures below are run 025's
 unless a row names another run; runs 021 to 024 (run records 021 to 024)
 are the steps between.
 
-From an empty build folder, `make signoff ECO=0` took 4 h 14 min on this
-machine in run record 016 (detailed route 97.9 minutes at a peak of 37.6 GB),
-within the five-hour and 40 GB targets; the ECO's first pass adds 87 minutes (its
-route 79.2 minutes at a peak of 37.3 GB, run 018) and its second pass 104
-minutes (its route 83.4 minutes at 36.9 GB, run 025), so the default `make
-signoff` from an empty build, not yet timed as a whole, is estimated at about
-seven and a half hours, over the five-hour target. The placement still packs
+From an empty build folder, `make signoff` at commit 1a6392e (run record 027)
+reached the routed database in 4 h 18 min on this machine (detailed route
+106.5 minutes at a peak of 37.0 GB), with run 022's timing figures at every
+stage and run 024's at the first ECO pass's repair; it was ended in the first
+pass's route, so it has no sign-off verdict. With run 024's first pass (160 minutes,
+whose first route attempt stops on DRT-1231 after 63 minutes), run 025's
+second pass (104 minutes, its route 83.4 minutes at 36.9 GB) and run 025's
+finishing and sign-off (58 minutes), the default `make signoff` from an empty
+build is estimated at about 9 h 40 min, over the five-hour target; it has not
+been timed as a whole. The placement still packs
 the logic band to a density of 0.6 while the north strip stays empty, and a
 trial at 0.5 lost 51 ps of setup at global route (run record 016). CI
-(`.ci/run`) on a clean clone of commit a63b317, with an empty HOME and no
-other environment than the PATH, passed in 11.8 minutes (706 s) on this
-machine beside run 025's ECO route, within its 20-minute aim.
+(`.ci/run`) on a clean clone of commit 1a6392e, with an empty HOME and no
+other environment than the PATH, passed in 8.7 minutes (524 s) on this
+machine beside run 027's synthesis and placement, within its 20-minute aim.
 
 ![Routed layout of the current RTL: twelve macros in one south row, logic above them, pins on the west, east and north edges](runs/routed.png)
 
@@ -113,7 +116,7 @@ build folder) and the first ECO pass of run 024; its sign-off figures are in
 | Planned size about 50,000 cells, BANDS 2 to 8 | 99,864 cells at BANDS=2 on this machine's Yosys 0.69 (sign-off's size item: 92,595 with buffers and ties aside, against 150,000; first synthesis 106,207 at 2, 112,694 at 4, 125,180 at 8) | synthesis in run 025 (run record 025: whole run of `make signoff SIGNOFF_FLAGS=--record` at a63b317); runs 001 and 008 |
 | Bench coverage 90% of lines and branches | 98.9% lines, 98.6% branches | bench of the current RTL: `signoff run signoff/ife.toml --only lock,design,bench,mutants,coverage` at b29985a (run record 022; the same figures at d5e9681, run record 021) |
 | Mutants 85% of 30, 70% of 20 in control logic | 28 of 30, 19 of 20 (three survivors, listed in `doc/verification.rst`) | bench of the current RTL: `signoff run signoff/ife.toml --only lock,design,bench,mutants,coverage` at b29985a (run record 022; the same figures at d5e9681, run record 021) |
-| `make signoff` from an empty build within 5 hours, detailed route under 40 GB | `make signoff ECO=0` 4 h 14 min, detailed route 97.9 min at 37.6 GB (run 016); the post-route ECO's first pass adds 87 min (its route 79.2 min at 37.3 GB, run 018) and its second pass (`eco2`) 104 min (its route 83.4 min at 36.9 GB, run 025), so the default `make signoff` from an empty build is about 7 h 30 min; with the first pass only it was timed as a whole in run 020 (clean clone of 01cdfbb, empty build, machine shared with other runs): 6 h 03 min, peak 39.4 GB; over the target | whole runs of runs 016, 018 and 020; run 025 (run record 025) |
+| `make signoff` from an empty build within 5 hours, detailed route under 40 GB | through the detailed route 4 h 18 min, detailed route 106.5 min at 37.0 GB (run 027, ended in the first ECO pass's route); the first ECO pass 160 min (its second route attempt 85.8 min at 36.8 GB, run 024), the second pass (`eco2`) 104 min (its route 83.4 min at 36.9 GB, run 025), finishing and sign-off 58 min (run 025), so the default `make signoff` from an empty build is about 9 h 40 min, not timed as a whole; with the first pass only and the older flow it was timed in run 020 (clean clone of 01cdfbb, machine shared with other runs): 6 h 03 min, peak 39.4 GB; over the target | run 027 (run record 027: `make signoff` at 1a6392e from an empty build); runs 024, 025 and 020 (run records 024, 025 and 020) |
 
 Worst paths of run 025 in sign-off, per mode and corner:
 
@@ -229,14 +232,14 @@ bench's scripts.
 `make signoff` builds the layout, then runs the whole sign-off run, the drop
 with one source point a bump and the own checks on the finished database side
 by side. From an empty build folder on this machine (15 cores, 47 GB, eight
-threads a stage and for the router) `make signoff ECO=0` took 4 h 14 min in
-run record 016: 80 minutes of global route and repair, 97.9 minutes of
-detailed route at a peak of 37.6 GB, and 37 minutes of sign-off after the
-layout. The ECO's first pass adds its repair and a second pass of the router over the
-whole die (87 minutes in run 018 of run record 017, 79.2 of them routing, at a
-peak of 37.3 GB; 160 minutes in run 024, whose first route attempt stopped on
-DRT-1231 after 63 minutes), and its second pass (`eco2`) as much again (104
-minutes in run 025, 83.4 of them routing, at a peak of 36.9 GB), so the default
-`make signoff` from an empty build is estimated at about seven and a half hours,
-over the five-hour target; it has not been timed as a whole. At 14 threads (`ROUTE_THREADS=14`) the detailed route went
+threads a stage and for the router) the stages to the routed database took
+4 h 18 min in run 027 (run record 027): 104 minutes of global route and
+repair, 106.5 minutes of detailed route at a peak of 37.0 GB. The ECO's first
+pass adds its repair and a second pass of the router over the whole die (160
+minutes in run 024, whose first route attempt stopped on DRT-1231 after 63
+minutes; run 027 repeats that pass), and its second pass (`eco2`) 104 minutes
+(run 025, 83.4 of them routing, at a peak of 36.9 GB); finishing, the GDS,
+the views and sign-off took 58 minutes more in run 025. So the default `make
+signoff` from an empty build is estimated at about 9 h 40 min, over the
+five-hour target; it has not been timed as a whole. At 14 threads (`ROUTE_THREADS=14`) the detailed route went
 into swap at 47.8 GB (run record 010), so the default stays at 8.
