@@ -60,9 +60,9 @@ repeat their figures:
      - 12 min (repair 10.2 min)
      - on the extracted wires setup -57.4 ps, TNS -2,779 ps at SS, hold +1.3 ps at SS and -3.4 ps at FF (run 022's figures); 389 cells changed, 743 nets to route again (run 024's first pass)
    * - first ECO pass: detailed route
-     - not ended when the run was ended
-     - 
-     - first attempt started 02:47
+     - 03:55 (first attempt); second attempt not ended
+     - 68 min (first attempt)
+     - first attempt stopped on DRT-1231 at ``context_banks.banks[2].patterns[2]/D`` after 1,728 and 757 violations (run 024's pin); the second attempt was ended at 03:57
 
 The stages through the detailed route took 4 h 18 min.
 

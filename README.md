@@ -70,8 +70,8 @@ are the steps between.
 From an empty build folder, `make signoff` at commit 1a6392e (run record 027)
 reached the routed database in 4 h 18 min on this machine (detailed route
 106.5 minutes at a peak of 37.0 GB), with run 022's timing figures at every
-stage and run 024's at the first ECO pass's repair; it was ended in the first
-pass's route, so it has no sign-off verdict. With run 024's first pass (160 minutes,
+stage and run 024's at the first ECO pass's repair and its first route
+attempt's stop; it was ended in the first pass's second route attempt, so it has no sign-off verdict. With run 024's first pass (160 minutes,
 whose first route attempt stops on DRT-1231 after 63 minutes), run 025's
 second pass (104 minutes, its route 83.4 minutes at 36.9 GB) and run 025's
 finishing and sign-off (58 minutes), the default `make signoff` from an empty
@@ -237,7 +237,7 @@ threads a stage and for the router) the stages to the routed database took
 repair, 106.5 minutes of detailed route at a peak of 37.0 GB. The ECO's first
 pass adds its repair and a second pass of the router over the whole die (160
 minutes in run 024, whose first route attempt stopped on DRT-1231 after 63
-minutes; run 027 repeats that pass), and its second pass (`eco2`) 104 minutes
+minutes; run 027's first attempt stopped on the same pin after 68 minutes), and its second pass (`eco2`) 104 minutes
 (run 025, 83.4 of them routing, at a peak of 36.9 GB); finishing, the GDS,
 the views and sign-off took 58 minutes more in run 025. So the default `make
 signoff` from an empty build is estimated at about 9 h 40 min, over the
