@@ -10,9 +10,10 @@ block routes signals on M2 to M7 and leaves every third M7 track free for the
 SoC's camera fabric, and M8 and M9 carry its supply straps.
 
 The figures below come from the finished layout of the current RTL (commit
-b29985a), signed off in run 025 of run record *Useful skew with the route's
+b29985a), laid out in run 025 of run record *Useful skew with the route's
 allowance, on run 024's first pass* (``make signoff SIGNOFF_FLAGS=--record``
-at commit a63b317, SIGNOFF PASS). The tables of pins, clock arrivals and scan
+at commit a63b317, SIGNOFF PASS from the sign-off command; the own checks that
+fail are listed in the README). The tables of pins, clock arrivals and scan
 chains are generated from that layout and kept in *Bluethroat-IFE integration
 tables*, and ``make integration-tables`` writes them again from a newer one.
 The README lists the project's own checks that are still open. Figures that

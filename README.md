@@ -10,8 +10,9 @@ compares those with golden values, so that a fault in the live datapath raises
 `sfy_alarm` on the safety island's clock within a fixed slot. The block is built
 flat in ASAP7 at 1.06 GHz (943 ps) with automotive derates.
 
-**Status: release 2.0, the current RTL, signs off (SIGNOFF PASS); three of
-the project's own layout checks and the run-time target are open.** Release
+**Status: release 2.0, the current RTL, is not signed off: the sign-off
+command gives SIGNOFF PASS on run 025's database, but three of the project's
+own layout checks fail, and the run-time target is open.** Release
 2.0 is the finished database of run 025; its release run (run 026, run record
 026: `signoff run signoff/ife.toml --release` at commit d658418) gives
 **SIGNOFF PASS**, 29 checks, with the figures of run 025.
@@ -48,9 +49,10 @@ listed in `signoff/pending` with its attempts:
   to the 70 ps data limit and sign-off's clocks item judges TT (worst 33.9
   ps), so these figures come from the own check `clock_slew` alone.
 
-So of the three conditions under which the block is done, the sign-off
-verdict and the reserved M7 tracks hold (in the layout and in the abstract),
-and the clock-layer report does not.
+So of the three conditions under which the block is done, only the reserved
+M7 tracks hold (in the layout and in the abstract): the block does not sign
+off with the clock transition and skew limits applied, and the clock-layer
+report fails.
 
 Release 1.0 (run 018, run record 017, and its release run 019, run record
 018: SIGNOFF FAIL on clocks alone) was built from the older RTL of commit
@@ -188,8 +190,9 @@ The tools are those of the machine: Verilator, Yosys (with `read_slang`),
 OpenROAD and OpenSTA, OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7
 platform, KLayout, ImageMagick (`convert`, for `make picture`), Python 3 with NumPy, jemalloc (Debian's
 `libjemalloc2`, which the detailed-route stages preload), and the sign-off command `signoff`,
-which the project needs for every check of its own limits. Only `SIGNOFF PASS`
-from `signoff` counts as signed off.
+which the project needs for every check of its own limits. The block is
+signed off only when one `make signoff` from an empty build gives SIGNOFF PASS
+and every own check passes.
 
 Test command (what CI runs through `.ci/run`):
 
