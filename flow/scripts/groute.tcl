@@ -16,6 +16,13 @@ proc minutes {start} {
   format %.1f [expr {([clock seconds] - $start) / 60.0}]
 }
 
+# A step of the repair, run in the caller's scope, with its time in the log
+proc timed {label body} {
+  set start [clock seconds]
+  uplevel 1 $body
+  puts "Step $label: [minutes $start] min"
+}
+
 # Layers
 # The global router gives the clock range to every clock net that reaches no register clock pin,
 # which is exactly the trunk. Leaf nets take the signal range and are held to M2 to M4 by the
@@ -79,11 +86,11 @@ set_false_path -setup -from [get_ports scan_en]
 # Transitions are repaired to 80% of their limits: on the routed database of run record 010, 502
 # pins at SS were over 70 ps after detailed routing, and slew repair on the extracted wires cost
 # 38 to 63 ps of setup (run record 011), so the margin has to be taken here, before setup repair.
-repair_design -slew_margin 20
+timed "transition repair" {repair_design -slew_margin 20}
 # Setup repair keeps the buffers that split a net's loads: on the route of run record 013 the
 # worst 33 transition pins hung on a net that had 7 loads after the clock tree and 32 after the
 # setup repair here had removed the buffers between (run record 013).
-repair_timing -setup -skip_buffer_removal
+timed "setup repair" {repair_timing -setup -skip_buffer_removal}
 
 # Hold with each corner's own derates, as sign-off times it, with a margin for routing
 # The envelope's late clock derate is SS's, which found 1,915 failing endpoints here where FF's
@@ -140,21 +147,21 @@ proc repair_hold {label} {
   }
   unset_clock_uncertainty -hold $sram_clock_pins
 }
-repair_hold "hold repair"
+timed "hold repair" {repair_hold "hold repair"}
 
 # Setup again, under the envelope
 # The derates apply to every corner at once, so hold repair judged setup at SS with FF's late
 # derates (1.05 for cells against 1.1235) and spent slack that SS does not have: setup read +6.5 ps
 # with FF's derates and -48.9 ps with the envelope after it. A second setup repair takes it back;
 # on that database it changed 90 cells in 4 minutes and left hold as it was.
-repair_timing -setup -skip_buffer_removal
+timed "second setup repair" {repair_timing -setup -skip_buffer_removal}
 
 # Transitions again
 # Setup repair that removes buffers takes the split of a net's loads with them: on the route of
 # run record 013 the worst 33 transition pins (up to 198 ps at SS) hung on one BUFx5 whose net had
 # 7 loads after the clock tree and 32 here. The setup repairs now keep buffers, and transitions
 # are repaired to 80% of their limits once more after the hold and setup repairs.
-repair_design -slew_margin 20
+timed "second transition repair" {repair_design -slew_margin 20}
 unset_path_exceptions -setup -from [get_ports scan_en]
 
 # Legalization
@@ -184,7 +191,7 @@ proc legalize_changed {before} {
   estimate_parasitics -global_routing
   return $changed
 }
-set changed [legalize_changed $masters]
+timed "legalization" {set changed [legalize_changed $masters]}
 report_timing_summary "after repair and legalization"
 
 # Setup once more on the legalized cells
@@ -197,15 +204,15 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
-repair_timing -setup -skip_buffer_removal
+timed "third setup repair" {repair_timing -setup -skip_buffer_removal}
 
 # Hold once more
 # That setup repair (61 cells resized, 17 buffers) took hold at SS from -7.0 ps to -28.2 ps in the
 # stage's second run of run record 014, since setup repair does not keep hold's margin, so hold
 # is repaired once more, the same way, before its cells are legalized with the setup repair's.
-repair_hold "last hold repair"
+timed "last hold repair" {repair_hold "last hold repair"}
 unset_path_exceptions -setup -from [get_ports scan_en]
-incr changed [legalize_changed $before]
+timed "second legalization" {incr changed [legalize_changed $before]}
 report_timing_summary "after repair"
 puts "Repair: $changed new or resized cells, [minutes $start] min"
 
