@@ -39,7 +39,7 @@ KIT_VARIABLES = TECH_LEF SC_LEF ADDITIONAL_LEFS WC_NLDM_LIB_FILES BC_NLDM_LIB_FI
 # What every stage session reads besides its own script and database
 SESSION = flow/scripts/session.tcl build/synth/kit.tcl constraints/func.sdc flow/tech/automotive.tcl
 
-.PHONY: all synth floorplan pdn scan place cts groute route eco eco2 finish picture gds views signoff ci ci-bench ci-flow port-bench early check-floorplan ir-sources ir-estimate checks checks-bad clean FORCE
+.PHONY: all synth floorplan pdn scan place cts groute route eco finish picture gds views signoff ci ci-bench ci-flow port-bench early check-floorplan ir-sources ir-estimate checks checks-bad clean FORCE
 .PRECIOUS: build/%/inputs.sha build/%/ife.odb build/synth/kit.sha
 
 all: cts
@@ -83,25 +83,21 @@ cts: build/cts/ife.odb
 groute: build/groute/ife.odb
 route: build/route/ife.odb
 eco: build/eco/ife.odb
-eco2: build/eco2/ife.odb
 finish: build/finish/ife.odb
 
 floorplan_reads = build/synth/ife.v flow/pins/west.pins flow/pins/east.pins flow/pins/north.pins
 pdn_reads = build/floorplan/ife.odb
 scan_reads = build/pdn/ife.odb
 place_reads = build/scan/ife.odb
-cts_reads = build/place/ife.odb
+cts_reads = build/place/ife.odb flow/scripts/late_branches.tcl
 groute_reads = build/cts/ife.odb flow/scripts/clock_nets.tcl
 route_reads = build/groute/ife.odb flow/scripts/clock_nets.tcl
-eco_reads = build/route/ife.odb flow/scripts/extract.tcl flow/scripts/eco_route.tcl
-eco2_reads = build/eco/ife.odb flow/scripts/eco.tcl flow/scripts/useful_skew.tcl flow/scripts/extract.tcl \
-  flow/scripts/eco_route.tcl
-# The post-route ECO runs between routing and finishing in two passes, each a repair on the
-# extracted wires and then an incremental route (79.4 minutes in run record 017, whose first
-# attempt completed): the first pass on the detailed route, the second on the first pass's route.
-# ECO=0 finishes the routed database as it is, ECO=1 after the first pass, ECO=2 after both.
-ECO ?= 2
-finish_source = $(if $(filter 0,$(ECO)),route,$(word $(ECO),eco eco2))
+eco_reads = build/route/ife.odb flow/scripts/extract.tcl flow/scripts/eco_route.tcl flow/scripts/late_branches.tcl \
+  flow/scripts/useful_skew.tcl
+# The post-route ECO runs between routing and finishing: a repair on the extracted wires and then
+# an incremental route. ECO=0 finishes the routed database as it is, ECO=1 after the ECO.
+ECO ?= 1
+finish_source = $(if $(filter 0,$(ECO)),route,eco)
 finish_reads = build/$(finish_source)/ife.odb
 finish_settings = FINISH_SOURCE=$(finish_source)
 place_settings = PLACE_TIMING=$(PLACE_TIMING)
@@ -109,7 +105,6 @@ route_threads = $(ROUTE_THREADS)
 route_settings = ALLOCATOR=jemalloc
 route_env = $(ROUTER_MALLOC)
 eco_settings = ECO_THREADS=$(ECO_THREADS) ALLOCATOR=jemalloc
-eco2_settings = $(eco_settings)
 
 build/floorplan/inputs.sha: $(floorplan_reads)
 build/pdn/inputs.sha: $(pdn_reads)
@@ -119,7 +114,6 @@ build/cts/inputs.sha: $(cts_reads)
 build/groute/inputs.sha: $(groute_reads)
 build/route/inputs.sha: $(route_reads)
 build/eco/inputs.sha: $(eco_reads)
-build/eco2/inputs.sha: $(eco2_reads)
 build/finish/inputs.sha: $(finish_reads)
 build/finish/ife.def build/finish/ife.spef build/finish/ife.v build/finish/ife_pg.v: build/finish/ife.odb
 
@@ -131,9 +125,11 @@ build/%/ife.odb: build/%/inputs.sha
 	grep -E '^[A-Z][A-Za-z0-9 ]*: ' build/$*/ife.log || true
 
 # Post-route ECO
-# Each pass extracts its source database in a session of its own and reads that SPEF. Its repair
-# writes build/<pass>/repaired.odb; then each attempt at the detailed route reads that, and a pin
-# that an attempt found without access point (DRT-1231) has its net routed again in the next.
+# The ECO extracts the routed database in a session of its own and reads that SPEF. Its repair
+# writes build/eco/repaired.odb; then the detailed route reads that. The routing script removes
+# the kept wires that can stop the router on DRT-1231 before it routes; should an attempt still
+# stop on a pin without access point, the pin's net is routed again in a further attempt, and
+# the log names each such attempt.
 ECO_ATTEMPTS = 5
 define eco_pass
 	EXTRACT_DB=build/$(2)/ife.odb EXTRACT_SPEF=build/$(1)/route.spef $(OPENROAD) flow/scripts/extract.tcl \
@@ -157,12 +153,6 @@ endef
 
 build/eco/ife.odb: build/eco/inputs.sha
 	$(call eco_pass,eco,route)
-
-build/eco2/inputs.sha: FORCE | build/synth/ife.v build/synth/kit.tcl
-	$(call stamp,$(eco2_reads) $(SESSION),$(shell openroad -version) THREADS=$(THREADS) $(eco2_settings))
-
-build/eco2/ife.odb: build/eco2/inputs.sha
-	$(call eco_pass,eco2,eco)
 
 # Kit files as ORFS resolved them, for the rules below that run outside OpenROAD
 kit = $(shell sed -n -E 's/^set env\($(1)\) \{(.*)\}$$/\1/p' build/synth/kit.tcl)
@@ -427,7 +417,7 @@ run-bad-derates: build/checks/bad/constraints/func.sdc
 	SDC_DIR=$(<D) DERATE_DIR=build/checks/bad/derates CHECK_REPORT=build/checks/bad/derates.rpt $(CHECK_TIMEOUT) tclsh flow/checks/derates.tcl
 
 clean:
-	rm -rf build/orfs build/synth build/floorplan build/pdn build/scan build/place build/cts build/groute build/route build/finish build/gds build/views build/checks build/eco build/eco2 build/handoff build/reports build/integration
+	rm -rf build/orfs build/synth build/floorplan build/pdn build/scan build/place build/cts build/groute build/route build/finish build/gds build/views build/checks build/eco build/handoff build/reports build/integration
 
 FORCE:
 include flow/handoff.mk

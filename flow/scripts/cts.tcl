@@ -265,6 +265,20 @@ puts "Dummy loads: $dummies moved beside their drivers"
 # wires longer than 60 um get repeaters. Only then is SLVT allowed again.
 estimate_parasitics -placement
 repair_clock_nets -max_wire_length 60
+
+# Late branches
+# A branch buffer that the move above took far from its parent, with a repeater on the stretched
+# net, clocks its registers late: on run 022's route clkbuf_6_15 came 55 ps after the median
+# register and launched 117 of the 122 setup misses. Such a branch takes its clock from another
+# trunk net here (flow/scripts/late_branches.tcl), when its registers come more than 20 ps after
+# the median on placement estimates: the estimate of that stretched net was 23 ps kinder than its
+# routed wire (run record 023), so 20 ps here stands for the post-route ECO's 40 ps, half the skew
+# target. A trunk net is taken only within 40 um and only if its pins stay within the clock
+# transition limit. On run 022's placement this retapped three branches, clkbuf_6_15 among them,
+# and setup at SS after this stage's repair went from -52.6 to -15.2 ps (run record 028).
+source flow/scripts/late_branches.tcl
+estimate_parasitics -placement
+retap_late_branches 20.0 "Late branches" $::automotive::max_transition_clock
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use $::env(DONT_USE_CELLS)
 

@@ -1,16 +1,14 @@
-# Post-route ECO: late clock branches, transition, setup and hold repair at FF and SS on extracted parasitics,
-# then incremental routing
+# Post-route ECO: late clock branches, transitions, useful skew, setup and hold repair at FF and SS
+# on extracted parasitics, then incremental routing
 #
-# The ECO runs twice. Its first pass (stage eco) reads the detailed route; its second (stage eco2)
-# reads the first pass's own route, on which only the nets that the first pass changed were routed
-# anew, and adds useful skew ahead of the setup repair. ECO_STAGE names the pass; the pass reads its
-# source's database and writes into its own folder.
+# The ECO reads the detailed route (build/route) and writes into build/eco. ECO_STAGE names its
+# folder, which the Makefile's rule and the routing script share.
 
 set stage $::env(ECO_STAGE)
-if {![dict exists {eco route eco2 eco} $stage]} {
-  error "ECO: unknown stage '$stage' (eco or eco2)"
+if {$stage ne "eco"} {
+  error "ECO: unknown stage '$stage' (eco)"
 }
-set source [dict get {eco route eco2 eco} $stage]
+set source route
 set dir build/$stage
 
 set timing_corners {SS FF}
@@ -111,117 +109,20 @@ proc spef_without {in out names} {
 }
 
 # Late clock branches
-# The clock-tree stage moves a branch buffer to the middle of its leaf buffers when the tree
-# builder left it over 20 um away, and its repair of long tree nets then adds repeaters on the
-# stretched net above. On run 022's route one such branch (clkbuf_6_15, 88 um from its level-5
-# parent, with a repeater between) clocked its 200 registers 55 ps after the median register of
-# the ungated tree at SS, and 117 of the 122 setup misses (-57.4 ps) were launched there. A
-# branch buffer of the ungated clk tree whose registers come more than 40 ps after that median,
-# half the 80 ps skew target, takes its clock from another trunk net instead: the net whose nearest input pin, plus the
-# branch's own delay from its input to its registers, comes nearest the median, with each um of
-# distance over 40 um counted as a ps. Repeaters and buffers left driving nothing are removed.
-# The nets that this changes are timed with placement estimates from here on and are routed
-# again.
+# The clock-tree stage retaps branches that come late on placement estimates; one that the
+# extracted wires still show more than 40 ps after the median register, half the 80 ps skew
+# target, is retapped here (flow/scripts/late_branches.tcl). The nets that this changes are timed
+# with placement estimates from here on and are routed again.
+source flow/scripts/late_branches.tcl
 set eco_nets [dict create]
 proc eco_net {net} {
   dict set ::eco_nets [string map {\\ {}} [$net getName]] 1
 }
-proc clock_pin_arrival {iterm} {
-  get_property [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise
+set retapped_nets [retap_late_branches 40.0 "ECO clock"]
+foreach name $retapped_nets {
+  dict set eco_nets $name 1
 }
-proc loads_of {net} {
-  lmap iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set iterm
-  }
-}
-
-# Registers of the ungated clk tree by leaf net, and the trunk nets above the leaf buffers
-sta::worst_slack_cmd max
-set leaf_registers [dict create]
-set trunk_nets [dict create]
-set register_arrivals {}
-foreach inst [$block getInsts] {
-  if {![string match {*DF[FH]*} [[$inst getMaster] getName]] || [set clock_pin [$inst findITerm CLK]] eq "NULL"} continue
-  set leaf [$clock_pin getNet]
-  set net $leaf
-  set path {}
-  while {$net ne "NULL" && [set driver [$net getFirstOutput]] ne "NULL" &&
-         [string match BUF* [[[$driver getInst] getMaster] getName]]} {
-    lappend path $net
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
-  if {$net eq "NULL" || [$net getFirstOutput] ne "NULL" || [lsearch -exact [lmap bterm [$net getBTerms] {$bterm getName}] clk] < 0} continue
-  lappend path $net
-  dict lappend leaf_registers $leaf $clock_pin
-  foreach trunk [lrange $path 2 end] {
-    dict set trunk_nets $trunk 1
-  }
-  lappend register_arrivals [clock_pin_arrival $clock_pin]
-}
-set register_arrivals [lsort -real $register_arrivals]
-set median [lindex $register_arrivals [expr {[llength $register_arrivals] / 2}]]
-
-# Branch buffers: those whose loads are all leaf buffers of that tree
-set branches [dict create]
-dict for {leaf pins} $leaf_registers {
-  set leaf_buffer [[$leaf getFirstOutput] getInst]
-  set branch_net [[$leaf_buffer findITerm A] getNet]
-  if {[set driver [$branch_net getFirstOutput]] eq "NULL"} continue
-  dict lappend branches [$driver getInst] {*}$pins
-}
-set retapped 0
-dict for {branch pins} $branches {
-  set leaves [loads_of [[$branch findITerm Y] getNet]]
-  if {[llength [lmap iterm $leaves {
-    if {[dict exists $leaf_registers [[[$iterm getInst] findITerm Y] getNet]]} continue
-    set iterm
-  }]]} continue
-  set sum 0.0
-  foreach pin $pins {
-    set sum [expr {$sum + [clock_pin_arrival $pin]}]
-  }
-  set late [expr {$sum / [llength $pins] - $median}]
-  if {$late <= 40.0} continue
-  set input [$branch findITerm A]
-  set old_net [$input getNet]
-  set own_delay [expr {$sum / [llength $pins] - [clock_pin_arrival $input]}]
-  lassign [$input getAvgXY] found x y
-  set best ""
-  dict for {net _} $trunk_nets {
-    if {$net eq $old_net} continue
-    foreach iterm [loads_of $net] {
-      lassign [$iterm getAvgXY] found load_x load_y
-      set distance [expr {(abs($load_x - $x) + abs($load_y - $y)) / 1000.0}]
-      set error [expr {abs([clock_pin_arrival $iterm] + $own_delay - $median) + max(0.0, $distance - 40.0)}]
-      if {$best eq "" || $error < [lindex $best 1]} {
-        set best [list $net $error $distance]
-      }
-    }
-  }
-  if {$best eq "" || [lindex $best 1] >= $late} continue
-  lassign $best net error distance
-  $input disconnect
-  $input connect $net
-  eco_net $net
-  puts [format "ECO clock: %s, %d registers %.1f ps after the median, from %s to %s (%.0f um away), %.1f ps\
-    off the median expected" [$branch getName] [llength $pins] $late [$old_net getName] [$net getName] $distance $error]
-  incr retapped
-  # Buffers left driving nothing, up the old branch
-  set net $old_net
-  while {![llength [loads_of $net]] && [set driver [$net getFirstOutput]] ne "NULL"} {
-    set buffer [$driver getInst]
-    set above [[$buffer findITerm A] getNet]
-    puts "ECO clock: [$buffer getName] removed, it drives nothing"
-    eco_net $net
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $net
-    set net $above
-  }
-  eco_net $net
-}
-puts "ECO clock: median register arrival $median ps at SS, $retapped branch buffers take their clock from another\
-  trunk net"
+set retapped [llength $retapped_nets]
 if {$retapped} {
   set_wire_rc -clock -layer $::automotive::clock_wire_layer
   estimate_parasitics -placement
@@ -378,10 +279,8 @@ $dropped of them left out of the SPEF"
 report_timing_summary "with the changed cells' nets estimated"
 set_false_path -setup -from [get_ports scan_en]
 
-# Useful skew, in the second pass only
-if {$stage eq "eco2"} {
-  source flow/scripts/useful_skew.tcl
-}
+# Useful skew
+source flow/scripts/useful_skew.tcl
 
 # Setup repair
 # Setup is repaired with the envelope's derates, on the same wires, ahead of the hold repair, so

@@ -1,20 +1,22 @@
-# Useful skew, sourced by the ECO's second pass ahead of its setup repair
+# Useful skew, sourced by the post-route ECO ahead of its setup repair
 #
 # A register whose input misses setup at SS takes its clock later through a buffer between its
 # leaf net and its clock pin, when the paths that it launches have the setup slack and the paths
-# into it the hold slack at FF to give. On the first pass's route of run record 023 twenty
-# endpoints in lens shading and defect_correction.pixel[1] missed by up to 9.4 ps, each with at
-# least 25 ps of setup slack on the paths from its register and at least 9.8 ps of hold slack at
-# FF on the paths into it. The second pass reads the first pass's route, so only the nets that
-# this pass changes are timed with estimates, and the miss that it reads is the routed one.
+# into it the hold slack at FF to give, and when its clock, with the route's allowance, still
+# comes no later than that of the latest register or SRAM on clk, so that the spread that the own
+# skew check measures does not grow. On the route of run record 023 twenty endpoints in lens
+# shading and defect_correction.pixel[1] missed by up to 9.4 ps, each with at least 25 ps of setup
+# slack on the paths from its register and at least 9.8 ps of hold slack at FF on the paths into
+# it; in run record 025 the step, then in a second ECO pass and without the bound, delayed 56
+# registers and the spread grew from 90.4 to 109.0 ps.
 #
 # The step runs after the ECO's transition repair and before its setup and hold repairs, which
 # mend what it leaves. It reads every slack under both sets of derates that sign-off applies: the
 # envelope's for setup and hold at SS, FF's for hold at FF.
 
 set skew_buffer BUFx2_ASAP7_75t_L
-# Setup slack sought at SS, in ps: the nets that this pass changes are routed after it, and on run
-# record 023's first pass the route took 2.5 ps more from the worst path than its estimates.
+# Setup slack sought at SS, in ps: the nets that the ECO changes are routed after it, and on run
+# record 023's ECO route the route took 2.5 ps more from the worst path than its estimates.
 set skew_setup_margin 3.0
 # Least gain, in ps, in the worse of a register's input and launched slack for which it takes a
 # buffer, and the hold slack kept on its inputs beyond the buffer's delay
@@ -75,7 +77,7 @@ proc register_pins {inst direction} {
   return $pins
 }
 
-# Names of the registers on the clock nets that this pass has changed
+# Names of the registers on the clock nets that the ECO has changed
 proc changed_clock_registers {} {
   set names {}
   foreach name [dict keys $::eco_nets] {
@@ -179,6 +181,21 @@ proc clock_arrivals {inst} {
   list [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]
 }
 
+# The latest clock arrival at SS of the registers and SRAMs on clk, in ps
+proc latest_clk_arrival {} {
+  set latest ""
+  foreach pin [all_registers -clock clk -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne "" && ($latest eq "" || $arrival > $latest)} {
+      set latest $arrival
+    }
+  }
+  if {$latest eq ""} {
+    error "ECO skew: no clock arrival on the registers of clk"
+  }
+  return $latest
+}
+
 # The delay that one buffer adds is measured on the first register that takes one (the probe),
 # then judged for the others with the largest delay measured so far. Its late delay at SS moves
 # setup slack from the paths that the register launches, as the route would leave them, to its
@@ -196,6 +213,9 @@ proc useful_skew {} {
     [dict get $::automotive::derates FF cell_early]}]
   set delays {}
   set delayed [dict create]
+  apply_derates envelope
+  set latest [latest_clk_arrival]
+  puts [format "ECO skew: latest register clock at SS %.1f ps, which no delayed register may pass" $latest]
   mark_route_risk
   for {set round 1} {$round <= $skew_rounds} {incr round} {
     apply_derates envelope
@@ -242,6 +262,8 @@ proc useful_skew {} {
       set verdict delayed
       if {$depth >= $skew_depth} {
         set verdict "left, $depth buffers already"
+      } elseif {[lindex [clock_arrivals $inst] 0] + $late + $skew_route_allowance > $latest} {
+        set verdict "left, its clock would come after the latest register's"
       } elseif {min($skew_setup_margin - $miss + $late, $room_out - $late) <
                 min($skew_setup_margin - $miss, $room_out) + $skew_margin} {
         set verdict "left, too little setup slack after it"
@@ -300,7 +322,7 @@ proc useful_skew {} {
   puts "ECO skew: [dict size $delayed] registers take a later clock"
 
   # The hold repair that follows keeps the route's allowance, scaled to FF's early edge, on the
-  # registers whose clock nets this pass changed. Both uncertainties stay for the rest of the
+  # registers whose clock nets the ECO changed. Both uncertainties stay for the rest of the
   # session, whose last summary counts them too.
   if {![llength $delays]} return
   lassign $delays late early
