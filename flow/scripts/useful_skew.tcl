@@ -77,20 +77,42 @@ proc register_pins {inst direction} {
   return $pins
 }
 
-# Names of the registers on the clock nets that the ECO has changed
+# Names of the registers whose clock passes through a clock net that the ECO has changed, on the
+# net itself or below it through buffers and clock gates. On run 022's route the ECO retapped three
+# branches of 663 registers; their trunk nets were timed with estimates, the registers two levels
+# below were not counted, and the worst path launched under clkbuf_6_15 read +0.2 ps of setup in
+# the ECO and -12.3 ps on the route (run record 028).
 proc changed_clock_registers {} {
-  set names {}
+  set names [dict create]
+  set seen [dict create]
+  set nets {}
   foreach name [dict keys $::eco_nets] {
     set net [$::block findNet $name]
-    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      lappend nets $net
+    }
+  }
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[dict exists $seen $net]} continue
+    dict set seen $net 1
     foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
-      if {[[$iterm getMTerm] getName] eq "CLK" && [string match {*DF[FH]*} [[$inst getMaster] getName]]} {
-        lappend names [$inst getName]
+      set master [[$inst getMaster] getName]
+      if {[[$iterm getMTerm] getName] eq "CLK" && [string match {*DF[FH]*} $master]} {
+        dict set names [$inst getName] 1
+      } elseif {[string match {[BI][UN][FV]*} $master] || [string match ICG* $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
       }
     }
   }
-  return $names
+  return [dict keys $names]
 }
 
 # The constraints' uncertainty of one kind (setup or hold), which a clock pin's own replaces
