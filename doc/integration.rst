@@ -378,9 +378,10 @@ in one folder with a short note of their figures. From an empty build folder
 it runs the whole flow first: on this machine (15 cores, eight threads a
 stage) the stages to the routed database took 4 h 18 min in run record
 *make signoff from an empty build folder at 1a6392e* (106.5 minutes of it in
-the detailed route, at a peak of 37.0 GB), the post-route ECO's first pass
-160 minutes in run 024 and its second pass 104 minutes in run 025, and
-finishing, the GDS and the views 16 minutes more.
+the detailed route, at a peak of 37.0 GB). The post-route ECO, now one pass,
+took 118 minutes and finishing, the GDS and the views 14 minutes more in run
+record *Late branches at the clock tree, one ECO pass, and the DRT-1231
+stop*, on run 022's route.
 
 .. list-table::
    :header-rows: 1

@@ -439,3 +439,11 @@ from the commit named in the record.
      - none (global route)
      - 0 (detailed route 106.5 min, 37.0 GB)
      - run 022's figures at every stage and run 024's at the first ECO pass's repair; 4 h 18 min to the routed database; CI 524 s
+   * - ``028-late-branches-one-eco-pass``: the clock-tree stage's late-branch retap, one ECO pass and the DRT-1231 mend, tried stage by stage on run 027's databases
+     - clock tree and global route of the new tree (lines B, C, F); one ECO pass through sign-off on run 022's route (line D)
+     - -15.2 at the clock tree, -36.6 at global route (line C); -12.3 (SS, extracted, line D)
+     - -174 (clock tree, line C); -112.5 (line D)
+     - +13.0 at SS, +2.9 at FF at global route (line C); -4.9 at FF (line D)
+     - none (global route)
+     - 0 (ECO route 91.1 min; the DRT-1231 trial 93.5 min at 38.3 GB, no stop)
+     - skew 90.4 ps on line D's database (release 1.0: 105.8); global route's repair 118.9 min, 49.5 min with transitions and hold at the clock tree (line F, two ports short of hold, not in the flow); no run from an empty build

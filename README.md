@@ -31,6 +31,16 @@ at FF, both modes), electrical (no data pin over 70 ps at any corner),
 clocks, drc, lvs, routing and the drop among them; `runs/signoff.csv` holds
 its figures.
 
+The flow has changed since release 2.0 (commits 7b44e7e and fb3155d, run
+record 028): the clock-tree stage retaps late branches of the tree, the
+post-route ECO is one pass whose useful skew may not pass the latest
+register's clock, and the ECO's route first removes the kept wires that
+stopped it on DRT-1231. Release 2.0's second ECO pass (`eco2`) is built by
+`make signoff` at commit a63b317, whose default is `ECO=2`; the current
+Makefile has no such pass. The current flow has not yet laid the block out
+from an empty build folder, so the figures below are release 2.0's unless a
+row names another run.
+
 The project's own checks on the same database: scan shift, X propagation,
 SLVT share, utilization, derates and both M7 checks pass; three fail, each
 listed in `signoff/pending` with its attempts:
@@ -73,12 +83,11 @@ From an empty build folder, `make signoff` at commit 1a6392e (run record 027)
 reached the routed database in 4 h 18 min on this machine (detailed route
 106.5 minutes at a peak of 37.0 GB), with run 022's timing figures at every
 stage and run 024's at the first ECO pass's repair and its first route
-attempt's stop; it was ended in the first pass's second route attempt, so it has no sign-off verdict. With run 024's first pass (160 minutes,
-whose first route attempt stops on DRT-1231 after 63 minutes), run 025's
-second pass (104 minutes, its route 83.4 minutes at 36.9 GB) and run 025's
-finishing and sign-off (58 minutes), the default `make signoff` from an empty
-build is estimated at about 9 h 40 min, over the five-hour target; it has not
-been timed as a whole. The placement still packs
+attempt's stop; it was ended in the first pass's second route attempt, so
+it has no sign-off verdict. With the two ECO passes of that flow it would
+have taken about 9 h 40 min. The current flow, with one ECO pass, is
+estimated at about 7 h 40 min from its stages' times (Building and testing,
+below); it has not been timed as a whole. The placement still packs
 the logic band to a density of 0.6 while the north strip stays empty, and a
 trial at 0.5 lost 51 ps of setup at global route (run record 016). CI
 (`.ci/run`) on a clean clone of commit 1a6392e, with an empty HOME and no
@@ -118,7 +127,7 @@ build folder) and the first ECO pass of run 024; its sign-off figures are in
 | Planned size about 50,000 cells, BANDS 2 to 8 | 99,864 cells at BANDS=2 on this machine's Yosys 0.69 (sign-off's size item: 92,595 with buffers and ties aside, against 150,000; first synthesis 106,207 at 2, 112,694 at 4, 125,180 at 8) | synthesis in run 025 (run record 025: whole run of `make signoff SIGNOFF_FLAGS=--record` at a63b317); runs 001 and 008 |
 | Bench coverage 90% of lines and branches | 98.9% lines, 98.6% branches | bench of the current RTL: `signoff run signoff/ife.toml --only lock,design,bench,mutants,coverage` at b29985a (run record 022; the same figures at d5e9681, run record 021) |
 | Mutants 85% of 30, 70% of 20 in control logic | 28 of 30, 19 of 20 (three survivors, listed in `doc/verification.rst`) | bench of the current RTL: `signoff run signoff/ife.toml --only lock,design,bench,mutants,coverage` at b29985a (run record 022; the same figures at d5e9681, run record 021) |
-| `make signoff` from an empty build within 5 hours, detailed route under 40 GB | through the detailed route 4 h 18 min, detailed route 106.5 min at 37.0 GB (run 027, ended in the first ECO pass's route); the first ECO pass 160 min (its second route attempt 85.8 min at 36.8 GB, run 024), the second pass (`eco2`) 104 min (its route 83.4 min at 36.9 GB, run 025), finishing and sign-off 58 min (run 025), so the default `make signoff` from an empty build is about 9 h 40 min, not timed as a whole; with the first pass only and the older flow it was timed in run 020 (clean clone of 01cdfbb, machine shared with other runs): 6 h 03 min, peak 39.4 GB; over the target | run 027 (run record 027: `make signoff` at 1a6392e from an empty build); runs 024, 025 and 020 (run records 024, 025 and 020) |
+| `make signoff` from an empty build within 5 hours, detailed route under 40 GB | current flow (one ECO pass), not timed as a whole: about 7 h 40 min from its stages' times (clock tree 41 min, global route and repair 124 min, ECO 118 min of which route 91.1 min, finishing, GDS and views 14 min, in run record 028 with other runs beside them; 16 min to placement and 106.5 min of detailed route at 37.0 GB in run 027; sign-off 40 min in run 026); ECO route 38.3 GB at peak (run record 028); release 1.0's flow was timed in run 020 (clean clone of 01cdfbb, machine shared with other runs): 6 h 03 min, peak 39.4 GB; over the target | run record 028 (commits fb3155d and 7b44e7e); runs 027, 026 and 020 (run records 027, 026 and 020) |
 
 Worst paths of run 025 in sign-off, per mode and corner:
 
@@ -211,16 +220,22 @@ route), within its 20-minute aim (8.2 minutes for commit
 158bd20 alone on the machine; 18.2 minutes for commit e06f728 on an earlier
 machine of the same kind).
 
-The flow's stages are `make synth`, `floorplan`, `pdn`, `scan`, `place`, `cts`,
-`groute` (global route and repair on its parasitics), `route` (detailed route),
-`eco` (on the extracted routed database: branch buffers of the ungated
-clock tree more than 40 ps late at SS moved to another trunk net, then
-transition, setup and hold repair at FF and SS, then incremental routing, retried with the nets of pins that lacked
-an access point routed afresh), `eco2` (the same ECO on the extracted route of `eco`, with
-useful skew ahead of its setup repair: a register that misses setup at SS takes its clock through a
-buffer in front of its clock pin where that raises the worse of its input slack and the slack of the
-paths that it launches, and its inputs have the hold slack, with a 10 ps allowance for the route on
-every path from a changed clock net; `ECO=1` finishes after `eco`, `ECO=0` after the detailed route), `finish` (fill, final netlist, DEF, SPEF),
+The flow's stages are `make synth`, `floorplan`, `pdn`, `scan`, `place`, `cts`
+(clock trees; a branch of the ungated tree more than 20 ps late at SS on
+placement estimates takes its clock from another trunk net within 40 um that
+keeps that net's pins within 45 ps), `groute` (global route and repair on its
+parasitics), `route` (detailed route), `eco` (on the extracted routed
+database: branch buffers of the ungated clock tree more than 40 ps late at SS
+moved to another trunk net within 40 um, then transition repair, useful skew,
+setup and hold repair at FF and SS, then incremental routing; useful skew
+gives a register that misses setup at SS its clock through a buffer in front
+of its clock pin where that raises the worse of its input slack and the slack
+of the paths that it launches, its inputs have the hold slack, and its clock,
+with a 10 ps allowance for the route, still comes no later than that of the
+latest register or SRAM on clk, so the spread that the skew check measures
+cannot grow; the routing script first removes the kept wires that end on
+their own pin at a gcell line, which stopped the router on DRT-1231; `ECO=0`
+finishes after the detailed route), `finish` (fill, final netlist, DEF, SPEF),
 `gds` (KLayout) and `views` (LEF, Liberty at SS, TT and FF, one session a
 corner, and SDC per mode and corner). Each stage saves `build/<stage>/ife.odb` and reruns
 only when the content of its inputs changes. `make checks` runs the project's
@@ -237,12 +252,18 @@ with one source point a bump and the own checks on the finished database side
 by side. From an empty build folder on this machine (15 cores, 47 GB, eight
 threads a stage and for the router) the stages to the routed database took
 4 h 18 min in run 027 (run record 027): 104 minutes of global route and
-repair, 106.5 minutes of detailed route at a peak of 37.0 GB. The ECO's first
-pass adds its repair and a second pass of the router over the whole die (160
-minutes in run 024, whose first route attempt stopped on DRT-1231 after 63
-minutes; run 027's first attempt stopped on the same pin after 68 minutes), and its second pass (`eco2`) 104 minutes
-(run 025, 83.4 of them routing, at a peak of 36.9 GB); finishing, the GDS,
-the views and sign-off took 58 minutes more in run 025. So the default `make
-signoff` from an empty build is estimated at about 9 h 40 min, over the
-five-hour target; it has not been timed as a whole. At 14 threads (`ROUTE_THREADS=14`) the detailed route went
+repair, 106.5 minutes of detailed route at a peak of 37.0 GB. The current
+flow has not been timed from an empty build folder. Its stages, timed one by
+one in run record 028 with other runs beside them: the clock tree 41
+minutes, the global route and repair 124 minutes (118.9 of repair, of which
+40.7 transitions, 11.7 setup and 51.5 hold), the ECO 118 minutes (repair
+19.7, route 91.1, clean at the first attempt at a peak of 38.3 GB in the
+same session's trial), finishing, the GDS and the views 14 minutes; with
+run 027's 16 minutes to placement and 106.5 of detailed route and run 026's
+40 minutes of sign-off, the default `make signoff` from an empty build comes
+to about 7 h 40 min, over the five-hour target and over release 1.0's
+6 h 03 min. A trial in the same record that repairs transitions and hold on
+placement estimates in the clock-tree stage cut the global route's repair to
+49.5 minutes but left two port paths short of hold, so it is not in the flow.
+At 14 threads (`ROUTE_THREADS=14`) the detailed route went
 into swap at 47.8 GB (run record 010), so the default stays at 8.
