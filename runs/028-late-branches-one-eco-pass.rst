@@ -231,3 +231,23 @@ run 026), and with line F's repair times to about 6 h 35 min: both over
 release 1.0's 6 h 03 min. The two detailed routes (106.5 and 91.1 minutes,
 each pass of the router over the whole die taking 20 to 27 minutes however
 few nets it has to mend) are now the larger part of the run.
+
+Sign-off on line D's database: **SIGNOFF FAIL**, 26 checks pass; slack
+fails (setup -12.3 ps at SS on 14 endpoints; hold -4.9 ps at FF on 8, in both
+modes, worst ``misr[2].bank.signature[0]`` to the scan input of
+``compare.golden_tap[0].golden_pair[0].golden_half[0].value[44]``) and
+electrical fails (4 data pins over 70 ps at SS, worst 72.7 ps at
+``wire49180/A``), the figures of run 023's database. Sign-off took about 46
+minutes (08:18 to 09:04) beside the other runs.
+
+Line G is line D again after commit 4c4d939, whose route allowance covers
+every register below a clock net that the ECO changed: the ECO marked 1,483
+launch registers and 58 capture registers, its useful skew ran five rounds,
+and its setup repair read -2.5 ps at SS, TNS -12.1 ps, with the 10 ps
+allowance in those registers' uncertainty (hold +2.3 ps at SS, +2.0 ps at
+FF); 440 cells changed and 815 nets were opened, in 31.2 minutes. Its route
+had not finished when the session's runs were ended, so the allowance is
+not yet judged on a routed database.
+
+CI (``.ci/run`` on a clean clone of commit 0ab254b, with an empty HOME and
+only the PATH) passed in 710 s beside line G's route.

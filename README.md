@@ -90,9 +90,9 @@ estimated at about 7 h 40 min from its stages' times (Building and testing,
 below); it has not been timed as a whole. The placement still packs
 the logic band to a density of 0.6 while the north strip stays empty, and a
 trial at 0.5 lost 51 ps of setup at global route (run record 016). CI
-(`.ci/run`) on a clean clone of commit 1a6392e, with an empty HOME and no
-other environment than the PATH, passed in 8.7 minutes (524 s) on this
-machine beside run 027's synthesis and placement, within its 20-minute aim.
+(`.ci/run`) on a clean clone of commit 0ab254b, with an empty HOME and no
+other environment than the PATH, passed in 11.8 minutes (710 s) on this
+machine beside a detailed route (run record 028), within its 20-minute aim.
 
 ![Routed layout of the current RTL: twelve macros in one south row, logic above them, pins on the west, east and north edges](runs/routed.png)
 
