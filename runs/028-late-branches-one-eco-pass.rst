@@ -212,9 +212,17 @@ output ports stayed short of hold after the global route's last hold repair:
 ``pix_out_valid`` at -23.9 ps at SS and ``pix_in_ready``, both on paths from
 the port ``rst_n`` through chains of hold buffers that the clock-tree stage
 had started; the hold repair, held to FF's setup margin, inserted two more
-buffers and stopped (RSZ-0064). In B and C these ports passed. Line F is
-therefore not in the flow; why the margin at the clock tree leaves these two
-port paths short was not found in this session.
+buffers and stopped (RSZ-0064). In B and C these ports passed. Read in a
+scratch session on each global-route database (FF's derates, global-route
+parasitics), the shortest path from ``rst_n`` to ``pix_out_valid`` arrives at
+268.5 ps in F against 294.5 ps in B, for a required 278.7 ps: in F the cells
+that it shares with the reset paths into the registers (``_100551_``,
+``_178697_``, ``place29799``, ``place29800``, ``output142``) are SLVT, where in B
+they are LVT; the setup repairs swap VT in both lines (1,492 and 196 cells in
+F's clock-tree stage, 1,266 and 343 in C's), on other cells. The hold buffers
+on the path do not make up the 26 ps. The path's own setup slack is
++483.7 ps, but the shared cells carry the reset paths' setup. Line F is
+therefore not in the flow as it stands.
 
 What was not run
 ----------------
