@@ -102,8 +102,10 @@ finish_reads = build/$(finish_source)/ife.odb
 finish_settings = FINISH_SOURCE=$(finish_source)
 place_settings = PLACE_TIMING=$(PLACE_TIMING)
 route_threads = $(ROUTE_THREADS)
-route_settings = ALLOCATOR=jemalloc
-route_env = $(ROUTER_MALLOC)
+# With the ECO, the route stage's router makes one pass and the ECO's route finishes the wiring.
+route_passes = $(if $(filter 0,$(ECO)),all,1)
+route_settings = ALLOCATOR=jemalloc ROUTE_PASSES=$(route_passes)
+route_env = $(ROUTER_MALLOC) ROUTE_PASSES=$(route_passes)
 eco_settings = ECO_THREADS=$(ECO_THREADS) ALLOCATOR=jemalloc
 
 build/floorplan/inputs.sha: $(floorplan_reads)
@@ -220,7 +222,9 @@ build/pdn/%.grid: build/pdn/ife.odb
 # folders), each to its own log, printed in that order when all have ended. The target fails if
 # any of them failed. SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-signoff: build/gds/ife.gds build/finish/ife.odb views
+# The GDS and the nine view sessions, each a session of its own, run side by side first.
+signoff: build/finish/ife.odb
+	$(MAKE) --no-print-directory -j4 build/gds/ife.gds views
 	@mkdir -p build/signoff; status=0; start=$$(date +%s); \
 	signoff run signoff/ife.toml $(SIGNOFF_FLAGS) --out build/signoff/ife > build/signoff/whole.log 2>&1 & whole=$$!; \
 	signoff run signoff/ife.toml --only power,ir -D bumps=point --out build/signoff/ir-point \

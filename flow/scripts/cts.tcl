@@ -594,6 +594,13 @@ foreach line [sram_offsets] {
   puts "SRAM clock ahead: $line"
 }
 
+# Transitions
+# Repaired here on placement estimates, to 80% of their limits as at global route, ahead of the
+# timing repair. The global route's repair finds about half as many pins over the margin then,
+# and there each mended pin costs about a second of rerouting (run record 028).
+estimate_parasitics -placement
+repair_design -slew_margin 20
+
 # Timing repair
 # scan_en misses setup by its own 380 ps input delay, which no repair inside the block recovers,
 # so its setup paths are left out of setup repair and reported on their own.

@@ -94,8 +94,15 @@ puts "Trunk guides: $stacked_guides guides added between layers on $stacked_nets
 # Detailed route
 # Each iteration's violations are written beside the final report (drc.rpt-N.rpt, or as the
 # router names them), so that where the first iterations' violations lie can be mapped.
+# With the post-route ECO to follow (ROUTE_PASSES=1), the router makes its first pass only. The
+# ECO extracts these wires for its repair, and its own route visits every window of the die again
+# and clears the violations left here together with its own, so the further passes here, 20 to 35
+# minutes each, would only be repeated there. Without the ECO (ROUTE_PASSES=all), the route runs
+# to no violations, as the finished database needs.
+set passes [expr {[info exists ::env(ROUTE_PASSES)] ? $::env(ROUTE_PASSES) : "all"}]
+set pass_limit [expr {$passes eq "all" ? {} : [list -droute_end_iter $passes]}]
 set start [clock seconds]
-detailed_route -output_drc build/route/drc.rpt -drc_report_iter_step 1 -verbose 1
+detailed_route -output_drc build/route/drc.rpt -drc_report_iter_step 1 -verbose 1 {*}$pass_limit
 set violations [drt::detailed_route_num_drvs]
 set memory 0
 set status [open /proc/self/status]
@@ -105,9 +112,12 @@ foreach line [split [read $status] \n] {
 close $status
 puts [format "Detailed route: %d violations, %s min, peak memory %.1f GB" $violations [minutes $start] \
   [expr {$memory / 1048576.0}]]
-if {$violations} {
+if {$violations && $passes eq "all"} {
   write_db build/route/failed.odb
   error "detailed route left $violations violations, see build/route/drc.rpt"
+}
+if {$violations} {
+  puts "Detailed route: $violations violations after $passes pass(es), for the ECO's route to clear"
 }
 write_db build/route/ife.odb
 
