@@ -102,8 +102,8 @@ finish_reads = build/$(finish_source)/ife.odb
 finish_settings = FINISH_SOURCE=$(finish_source)
 place_settings = PLACE_TIMING=$(PLACE_TIMING)
 route_threads = $(ROUTE_THREADS)
-# With the ECO, the route stage's router makes one pass and the ECO's route finishes the wiring.
-route_passes = $(if $(filter 0,$(ECO)),all,1)
+# With the ECO, the route stage's router makes two passes and the ECO's route finishes the wiring.
+route_passes = $(if $(filter 0,$(ECO)),all,2)
 route_settings = ALLOCATOR=jemalloc ROUTE_PASSES=$(route_passes)
 route_env = $(ROUTER_MALLOC) ROUTE_PASSES=$(route_passes)
 eco_settings = ECO_THREADS=$(ECO_THREADS) ALLOCATOR=jemalloc

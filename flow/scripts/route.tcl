@@ -94,13 +94,15 @@ puts "Trunk guides: $stacked_guides guides added between layers on $stacked_nets
 # Detailed route
 # Each iteration's violations are written beside the final report (drc.rpt-N.rpt, or as the
 # router names them), so that where the first iterations' violations lie can be mapped.
-# With the post-route ECO to follow (ROUTE_PASSES=1), the router makes its first pass only. The
-# ECO extracts these wires for its repair, and its own route visits every window of the die again
-# and clears the violations left here together with its own, so the further passes here, 20 to 35
-# minutes each, would only be repeated there. Without the ECO (ROUTE_PASSES=all), the route runs
-# to no violations, as the finished database needs.
+# With the post-route ECO to follow (ROUTE_PASSES=2), the router makes its first two passes, both
+# of which reroute every net, and stops with the violations that they leave. The ECO extracts these
+# wires for its repair, and its own route visits every window of the die again and clears the
+# violations left here together with its own, so the further passes here, 15 to 25 minutes each,
+# would only be repeated there. Without the ECO (ROUTE_PASSES=all), the route runs to no
+# violations, as the finished database needs.
 set passes [expr {[info exists ::env(ROUTE_PASSES)] ? $::env(ROUTE_PASSES) : "all"}]
-set pass_limit [expr {$passes eq "all" ? {} : [list -droute_end_iter $passes]}]
+# The router stops after the pass whose number (from 0) exceeds its end iteration.
+set pass_limit [expr {$passes eq "all" ? {} : [list -droute_end_iter [expr {$passes - 1}]]}]
 set start [clock seconds]
 detailed_route -output_drc build/route/drc.rpt -drc_report_iter_step 1 -verbose 1 {*}$pass_limit
 set violations [drt::detailed_route_num_drvs]
