@@ -623,6 +623,19 @@ foreach inst [$block getInsts] {
   dict set hold_before [$inst getName] 1
 }
 repair_timing -hold -verbose
+# A second pass takes the global route's 10 ps margin here, on placement estimates and with FF's
+# setup margin, so that the global route's repair, which reroutes every net it changes (about a
+# second an endpoint), finds few endpoints left. The ports that fall with their reset are left
+# out of it: their paths from rst_n share the reset's tree with the setup paths from its
+# synchronizer, and this pass, which buffers the first driver on a path whose loads have the setup
+# slack, filled that tree with hold buffers and left the ports' own gates no setup room, so that
+# they missed hold after the global route (line F of run record 028, line F3 of run record 029).
+set ff_setup_margin [expr {[get_property [get_clocks clk] period] * (1.0 -
+  [dict get $::automotive::derates FF cell_late] / [dict get $::automotive::derates envelope cell_late])}]
+set reset_ports [get_ports {pix_in_ready pix_out_valid sfy_req_ready sfy_rsp_valid}]
+set_false_path -hold -to $reset_ports
+repair_timing -hold -hold_margin 10 -setup_margin $ff_setup_margin -verbose
+unset_path_exceptions -hold -to $reset_ports
 set hold_buffers {}
 foreach inst [$block getInsts] {
   if {![dict exists $hold_before [$inst getName]]} {
