@@ -376,12 +376,10 @@ Hand-off views
 ``make handoff`` builds every view from the finished layout and collects them
 in one folder with a short note of their figures. From an empty build folder
 it runs the whole flow first: on this machine (15 cores, eight threads a
-stage) the stages to the routed database took 4 h 18 min in run record
-*make signoff from an empty build folder at 1a6392e* (106.5 minutes of it in
-the detailed route, at a peak of 37.0 GB). The post-route ECO, now one pass,
-took 118 minutes and finishing, the GDS and the views 14 minutes more in run
-record *Late branches at the clock tree, one ECO pass, and the DRT-1231
-stop*, on run 022's route.
+stage) the default ``make signoff`` from an empty build folder took 6 h 25 min
+in run record *The current flow from an empty build folder, timed as one
+run* (commit b79dc84), of which the two detailed routes took 65 and 108
+minutes at peaks of 37.1 and 37.5 GB, and finishing, the GDS and the views 6.
 
 .. list-table::
    :header-rows: 1

@@ -447,3 +447,11 @@ from the commit named in the record.
      - none (global route)
      - 0 (ECO route 91.1 min; the DRT-1231 trial 93.5 min at 38.3 GB, no stop)
      - skew 90.4 ps on line D's database (release 1.0: 105.8); global route's repair 118.9 min, 49.5 min with transitions and hold at the clock tree (line F, two ports short of hold, not in the flow); no run from an empty build
+   * - ``029-make-signoff-from-empty``: ``/usr/bin/time -v make signoff`` at b79dc84 from an empty build folder; trials of the two-pass route (H) and of hold at the clock tree (F3, F5)
+     - sign-off
+     - -4.3 (SS, extracted)
+     - -28.7
+     - +4.3 at SS, -4.7 at FF
+     - none (global route)
+     - 0 (two router passes 65.0 min, 2,863 left; ECO route 107.7 min, 37.5 GB)
+     - SIGNOFF FAIL (slack, electrical: 3 data pins up to 73.0 ps); whole run 6:25:26; skew 79.4 ps (passes), 292.7 um of trunk off M5 to M7, 33 clock pins over 45 ps at SS (58.2 ps) and 22 at FF (59.9 ps); line F5 (commit b374079) took the global route's stage from 86 to 45 min, not routed

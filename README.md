@@ -31,17 +31,34 @@ at FF, both modes), electrical (no data pin over 70 ps at any corner),
 clocks, drc, lvs, routing and the drop among them; `runs/signoff.csv` holds
 its figures.
 
-The flow has changed since release 2.0 (commits 7b44e7e and fb3155d, run
-record 028): the clock-tree stage retaps late branches of the tree, the
-post-route ECO is one pass whose useful skew may not pass the latest
-register's clock, and the ECO's route first removes the kept wires that
-stopped it on DRT-1231. Release 2.0's second ECO pass (`eco2`) is built by
-`make signoff` at commit a63b317, whose default is `ECO=2`; the current
-Makefile has no such pass. The current flow has not yet laid the block out
-from an empty build folder, so the figures below are release 2.0's unless a
-row names another run.
+The flow has changed since release 2.0 (run records 028 and 029): the
+clock-tree stage retaps late branches of the tree and repairs transitions on
+placement estimates, the route stage stops after the router's first two
+passes and leaves what they miss to the ECO's route, the post-route ECO is
+one pass whose useful skew may not pass the latest register's clock, and the
+ECO's route first removes the kept wires that stopped it on DRT-1231.
+Release 2.0's second ECO pass (`eco2`) is built by `make signoff` at commit
+a63b317, whose default is `ECO=2`; the current Makefile has no such pass.
 
-The project's own checks on the same database: scan shift, X propagation,
+Run 029 (run record 029) is the default `make signoff` from an empty build
+folder at commit b79dc84, timed as one run: 6 h 25 min (6:25:26 by
+`/usr/bin/time`) on this machine, with trial runs beside it for most of that
+time. Sign-off gives **SIGNOFF FAIL**:
+setup -4.3 ps at SS on 8 endpoints (the defect-correction kernel's
+`layer3` registers, which useful skew may not delay past the latest
+register's clock), hold -4.7 ps at FF on 12 scan inputs of
+`compare.golden_tap[3]`, and 3 data pins over 70 ps at SS (worst 73.0 ps);
+the other 26 checks pass. Its own checks: skew 79.4 ps at SS, within 80 ps
+for the first time; clock layers 292.7 um off M5 to M7 (fails, as in release
+2.0); clock transitions 33 pins over 45 ps at SS (worst 58.2 ps) and 22 at
+FF (worst 59.9 ps), worse than release 2.0, all but one under the clock gates
+of `compare.golden_tap[1]` to `[3]` and `compare.read_clock`; the others pass.
+Commit b374079 has since added a second hold pass to the clock-tree stage
+(line F5 of run record 029, tried to the global route only, where it took
+the global route's stage from 86 to 45 minutes). The figures below are release 2.0's
+unless a row names another run.
+
+The project's own checks on release 2.0's database: scan shift, X propagation,
 SLVT share, utilization, derates and both M7 checks pass; three fail, each
 listed in `signoff/pending` with its attempts:
 
@@ -79,20 +96,18 @@ resets are asserted, as at power-up. The layout figures below are run 025's
 unless a row names another run; runs 021 to 024 (run records 021 to 024)
 are the steps between.
 
-From an empty build folder, `make signoff` at commit 1a6392e (run record 027)
-reached the routed database in 4 h 18 min on this machine (detailed route
-106.5 minutes at a peak of 37.0 GB), with run 022's timing figures at every
-stage and run 024's at the first ECO pass's repair and its first route
-attempt's stop; it was ended in the first pass's second route attempt, so
-it has no sign-off verdict. With the two ECO passes of that flow it would
-have taken about 9 h 40 min. The current flow, with one ECO pass, is
-estimated at about 7 h 40 min from its stages' times (Building and testing,
-below); it has not been timed as a whole. The placement still packs
+From an empty build folder, `make signoff` at commit b79dc84 took 6 h 25
+min (6:25:26 by `/usr/bin/time`) in run 029 (run record 029): 19 minutes to
+placement, 38 for the clock tree, 86 for the global route and its repair, 65
+for the two router passes, 129 for the ECO (108 of them its route, clean at the first attempt at 37.5 GB), 6 for
+finishing, the GDS and the views, and 42 minutes for sign-off; over the
+five-hour target and over release 1.0's 6 h 03 min. The placement still packs
 the logic band to a density of 0.6 while the north strip stays empty, and a
 trial at 0.5 lost 51 ps of setup at global route (run record 016). CI
-(`.ci/run`) on a clean clone of commit 0ab254b, with an empty HOME and no
-other environment than the PATH, passed in 11.8 minutes (710 s) on this
-machine beside a detailed route (run record 028), within its 20-minute aim.
+(`.ci/run`) on a clean clone of commit 386fbf6, with an empty HOME and no
+other environment than the PATH, passed in 10.8 minutes (646 s) on this
+machine beside run 029's ECO repair and a trial's global route (run record
+029), within its 20-minute aim.
 
 ![Routed layout of the current RTL: twelve macros in one south row, logic above them, pins on the west, east and north edges](runs/routed.png)
 
@@ -114,20 +129,20 @@ build folder) and the first ECO pass of run 024; its sign-off figures are in
 | Frame period of a 2048x1536 frame, at most 790,000 cycles | 789,504 (release 1.0: the same) | run `test=workload` of the bench of the current RTL: `signoff run signoff/ife.toml --only lock,design,bench,mutants,coverage` at b29985a (run record 022; the same figures at d5e9681, run record 021) |
 | Self-test slot, at most 4,400 cycles after the last input pixel | 4,139, the worst over all runs, each slot checked against 4,400 (release 1.0: 4,197 over the runs of its bench, and 4,709 for a one-line 2048-pixel frame behind another frame's slot, which its bench did not play) | bench of the current RTL: `signoff run signoff/ife.toml --only lock,design,bench,mutants,coverage` at b29985a (run record 022; the same figures at d5e9681, run record 021) |
 | Alarm within 27 cycles of the last test pixel at tap 4 | 20, the worst over sixteen sclk phases of the `alarm` run (on release 1.0's RTL a hand sweep of 500 phases gave 20 too) | bench of the current RTL: `signoff run signoff/ife.toml --only lock,design,bench,mutants,coverage` at b29985a (run record 022; the same figures at d5e9681, run record 021) |
-| Main clock 943 ps at SS with OCV, aging and 28 ps uncertainty | routed and extracted: setup passes at every corner in both modes, +5.4 ps at SS on defect_correction.pixel[1].kernel.sort1[74] to element5[5] (sign-off); the shift mode, with the resets held by case analysis, passes setup (+605.8 ps at SS); recovery from rst_n in the function mode +612.9 ps at SS. Run 024, before the route's allowance: -0.445 ps on one endpoint; run 023, before useful skew: -13.7 ps on 30 | run 025 (run record 025: whole run of `make signoff SIGNOFF_FLAGS=--record` at a63b317); runs 023 and 024 (run records 023 and 024) |
-| Hold at FF, 8 ps uncertainty | routed and extracted: passes at every corner in both modes, +0.73 ps at FF (misr[3].bank.signature[47] to the scan input of compare.golden_tap[2].golden_pair[0].golden_half[0].value[16]), +4.5 ps at SS, +9.6 ps at TT. Run 023: -4.9 ps at FF on 7 endpoints | run 025 (run record 025: whole run of `make signoff SIGNOFF_FLAGS=--record` at a63b317); run 023 (run record 023) |
-| Max transition 70 ps data, 45 ps clock | routed and extracted: no data pin over 70 ps at any corner (worst 69.6 ps at SS, 58.2 ps at TT and FF; sign-off's electrical item); clock pins within 45 ps at TT (worst 33.9 ps, sign-off's clocks item); clock pins over 45 ps: 18 of 20,685 at SS (worst 49.6 ps) and 12 at FF (worst 48.7 ps) (`make check-clock_slew` on each corner's SPEF), open | run 025 (run record 025: whole run of `make signoff SIGNOFF_FLAGS=--record` at a63b317) |
-| Clock skew within 80 ps | routed, with the SPEF: 109.0 ps at SS (widest of late and early spreads, SRAMs included; `make check-skew`), with the 56 registers that the second ECO pass delays on purpose in the spread, open. Run 023, before useful skew: 90.4 ps. Three attempts at the clock-tree stage reached 88.7 to 95.3 ps there and were not kept (run 009); a placement at density 0.5 gave 78.5 ps at the clock tree but lost 51 ps of setup (run 016); padding the context banks' cells gave 94.7 ps against 119.7 with placement estimates, not routed (run record 019) | run 025 (run record 025: whole run of `make signoff SIGNOFF_FLAGS=--record` at a63b317); run 023 (run record 023); attempts in runs 009, 016 and 019 |
+| Main clock 943 ps at SS with OCV, aging and 28 ps uncertainty | routed and extracted: setup passes at every corner in both modes, +5.4 ps at SS on defect_correction.pixel[1].kernel.sort1[74] to element5[5] (sign-off); the shift mode, with the resets held by case analysis, passes setup (+605.8 ps at SS); recovery from rst_n in the function mode +612.9 ps at SS. Run 024, before the route's allowance: -0.445 ps on one endpoint; run 023, before useful skew: -13.7 ps on 30. Run 029 (current flow, one ECO pass): -4.3 ps at SS on 8 endpoints, window_pixels[229] to defect_correction.pixel[1].kernel.layer3[98], open | run 025 (run record 025: whole run of `make signoff SIGNOFF_FLAGS=--record` at a63b317); runs 023, 024 and 029 (run records 023, 024 and 029: `make signoff` from an empty build at b79dc84) |
+| Hold at FF, 8 ps uncertainty | routed and extracted: passes at every corner in both modes, +0.73 ps at FF (misr[3].bank.signature[47] to the scan input of compare.golden_tap[2].golden_pair[0].golden_half[0].value[16]), +4.5 ps at SS, +9.6 ps at TT. Run 023: -4.9 ps at FF on 7 endpoints. Run 029: -4.7 ps at FF on 12 scan inputs of compare.golden_tap[3], open | run 025 (run record 025: whole run of `make signoff SIGNOFF_FLAGS=--record` at a63b317); runs 023 and 029 (run records 023 and 029) |
+| Max transition 70 ps data, 45 ps clock | routed and extracted: no data pin over 70 ps at any corner (worst 69.6 ps at SS, 58.2 ps at TT and FF; sign-off's electrical item); clock pins within 45 ps at TT (worst 33.9 ps, sign-off's clocks item); clock pins over 45 ps: 18 of 20,685 at SS (worst 49.6 ps) and 12 at FF (worst 48.7 ps) (`make check-clock_slew` on each corner's SPEF), open. Run 029: 3 data pins over 70 ps at SS (worst 73.0 ps); clock pins over 45 ps 33 of 20,605 at SS (worst 58.2 ps) and 22 at FF (worst 59.9 ps), under the gates of compare.golden_tap[1] to [3] and compare.read_clock | run 025 (run record 025: whole run of `make signoff SIGNOFF_FLAGS=--record` at a63b317); run 029 (run record 029) |
+| Clock skew within 80 ps | run 029 (current flow, one ECO pass whose useful skew gave 24 registers a later clock, none past the latest register's): 79.4 ps at SS, within the target, on a database that does not sign off. Release 2.0, routed, with the SPEF: 109.0 ps at SS (widest of late and early spreads, SRAMs included; `make check-skew`), with the 56 registers that the second ECO pass delays on purpose in the spread, open. Run 023, before useful skew: 90.4 ps. Three attempts at the clock-tree stage reached 88.7 to 95.3 ps there and were not kept (run 009); a placement at density 0.5 gave 78.5 ps at the clock tree but lost 51 ps of setup (run 016); padding the context banks' cells gave 94.7 ps against 119.7 with placement estimates, not routed (run record 019) | run 029 (run record 029); run 025 (run record 025: whole run of `make signoff SIGNOFF_FLAGS=--record` at a63b317); run 023 (run record 023); attempts in runs 009, 016 and 019 |
 | SLVT at most 25% of instances | 6.4%, 8,334 of 129,783 cells (`make check-slvt_share`) | run 025 (run record 025: whole run of `make signoff SIGNOFF_FLAGS=--record` at a63b317) |
 | Scan shift through every chain; no unknown control output after reset | 9 of 9 chains shift, 16,508 flops; 0 of 485 samples unknown in Icarus | `make check-scan_shift`, `check-xprop` in run 025 (run record 025: whole run of `make signoff SIGNOFF_FLAGS=--record` at a63b317) |
 | 1.5:1 outline at 52% utilization | die 302.56 x 201.69 um (61,024 um2), core 298.24 x 197.37 um (58,864 um2), 52.0% as planned (57.7% final); the floorplan sizes the die from the scan netlist of the current RTL (the frozen netlist gave 303.37 x 202.23 um, `doc/plan.rst`) | floorplan of run 022 (current RTL); `make check-utilization` in run 025 (run record 025: whole run of `make signoff SIGNOFF_FLAGS=--record` at a63b317) |
 | One third of the M7 tracks reserved | routed: no M7 wire, via landing or pin on a reserved track (`make check-reserved_m7`: 0 shapes, 130,840 routed nets and 54,270 supply shapes checked); the LEF abstract leaves all 1,576 reserved tracks open (`make check-lef_m7`) | run 025 (run record 025: whole run of `make signoff SIGNOFF_FLAGS=--record` at a63b317) |
-| Clock routing above the leaf buffers on M5 to M7 | routed: 299.0 um of trunk wire off M5 to M7 on 160 of 719 trunk nets besides pin access (`make check-clock_layers` fails), open. The ECO's route reworks every work unit and lays trunk runs on M4 beneath their M6 guides as the main route does (run record 013); release 1.0: 317.2 um on 158 of 815 | run 025 (run record 025: whole run of `make signoff SIGNOFF_FLAGS=--record` at a63b317); run 018 (run record 017) |
+| Clock routing above the leaf buffers on M5 to M7 | routed: 299.0 um of trunk wire off M5 to M7 on 160 of 719 trunk nets besides pin access (`make check-clock_layers` fails), open. The ECO's route reworks every work unit and lays trunk runs on M4 beneath their M6 guides as the main route does (run record 013); release 1.0: 317.2 um on 158 of 815; run 029: 292.7 um on 152 of 711 | run 029 (run record 029); run 025 (run record 025: whole run of `make signoff SIGNOFF_FLAGS=--record` at a63b317); run 018 (run record 017) |
 | Static drop within 2.5% per rail | VDD 0.98% (6.87 mV), VSS 1.29% (9.0 mV) with points over each pad, at 116.5 mW; 1.47% and 2.07% with one point a bump; passes. SRAM power is the specification's figure, so these are estimates | run 025 (run record 025: whole run of `make signoff SIGNOFF_FLAGS=--record` at a63b317) (ir-pad and ir-point configurations) |
 | Planned size about 50,000 cells, BANDS 2 to 8 | 99,864 cells at BANDS=2 on this machine's Yosys 0.69 (sign-off's size item: 92,595 with buffers and ties aside, against 150,000; first synthesis 106,207 at 2, 112,694 at 4, 125,180 at 8) | synthesis in run 025 (run record 025: whole run of `make signoff SIGNOFF_FLAGS=--record` at a63b317); runs 001 and 008 |
 | Bench coverage 90% of lines and branches | 98.9% lines, 98.6% branches | bench of the current RTL: `signoff run signoff/ife.toml --only lock,design,bench,mutants,coverage` at b29985a (run record 022; the same figures at d5e9681, run record 021) |
 | Mutants 85% of 30, 70% of 20 in control logic | 28 of 30, 19 of 20 (three survivors, listed in `doc/verification.rst`) | bench of the current RTL: `signoff run signoff/ife.toml --only lock,design,bench,mutants,coverage` at b29985a (run record 022; the same figures at d5e9681, run record 021) |
-| `make signoff` from an empty build within 5 hours, detailed route under 40 GB | current flow (one ECO pass), not timed as a whole: about 7 h 40 min from its stages' times (clock tree 41 min, global route and repair 124 min, ECO 118 min of which route 91.1 min, finishing, GDS and views 14 min, in run record 028 with other runs beside them; 16 min to placement and 106.5 min of detailed route at 37.0 GB in run 027; sign-off 40 min in run 026); ECO route 38.3 GB at peak (run record 028); release 1.0's flow was timed in run 020 (clean clone of 01cdfbb, machine shared with other runs): 6 h 03 min, peak 39.4 GB; over the target | run record 028 (commits fb3155d and 7b44e7e); runs 027, 026 and 020 (run records 027, 026 and 020) |
+| `make signoff` from an empty build within 5 hours, detailed route under 40 GB | run 029 (current flow at b79dc84, timed as one run with `/usr/bin/time`, trial runs beside it): 6 h 25 min (6:25:26 by `/usr/bin/time`); detailed route 37.1 GB and the ECO's route 37.5 GB at peak (the router's own lines: 38.0 and 37.5 GB); over the target and over release 1.0's 6 h 03 min (run 020, clean clone of 01cdfbb, machine shared with other runs, peak 39.4 GB). Commit b374079's hold pass at the clock tree took the global route's stage from 86 to 45 minutes in a trial to the global route (line F5), not timed as a whole | run 029 (run record 029); run 020 (run record 020) |
 
 Worst paths of run 025 in sign-off, per mode and corner:
 
@@ -223,8 +238,12 @@ machine of the same kind).
 The flow's stages are `make synth`, `floorplan`, `pdn`, `scan`, `place`, `cts`
 (clock trees; a branch of the ungated tree more than 20 ps late at SS on
 placement estimates takes its clock from another trunk net within 40 um that
-keeps that net's pins within 45 ps), `groute` (global route and repair on its
-parasitics), `route` (detailed route), `eco` (on the extracted routed
+keeps that net's pins within 45 ps; transitions repaired to 80% of their
+limits on placement estimates, and hold at FF, then to the global route's
+10 ps margin except on the four ports that fall with their reset), `groute`
+(global route and repair on its parasitics), `route` (detailed route; ahead
+of the ECO only the router's first two passes, whose violations the ECO's
+route clears), `eco` (on the extracted routed
 database: branch buffers of the ungated clock tree more than 40 ps late at SS
 moved to another trunk net within 40 um, then transition repair, useful skew,
 setup and hold repair at FF and SS, then incremental routing; useful skew
@@ -247,23 +266,22 @@ SPEF, the reserved M7 tracks and the abstract's M7 obstructions. `make checks-ba
 its input, where each must fail. `python3 model/gen_cases.py` regenerates the
 bench's scripts.
 
-`make signoff` builds the layout, then runs the whole sign-off run, the drop
-with one source point a bump and the own checks on the finished database side
-by side. From an empty build folder on this machine (15 cores, 47 GB, eight
-threads a stage and for the router) the stages to the routed database took
-4 h 18 min in run 027 (run record 027): 104 minutes of global route and
-repair, 106.5 minutes of detailed route at a peak of 37.0 GB. The current
-flow has not been timed from an empty build folder. Its stages, timed one by
-one in run record 028 with other runs beside them: the clock tree 41
-minutes, the global route and repair 124 minutes (118.9 of repair, of which
-40.7 transitions, 11.7 setup and 51.5 hold), the ECO 118 minutes (repair
-19.7, route 91.1, clean at the first attempt at a peak of 38.3 GB in the
-same session's trial), finishing, the GDS and the views 14 minutes; with
-run 027's 16 minutes to placement and 106.5 of detailed route and run 026's
-40 minutes of sign-off, the default `make signoff` from an empty build comes
-to about 7 h 40 min, over the five-hour target and over release 1.0's
-6 h 03 min. A trial in the same record that repairs transitions and hold on
-placement estimates in the clock-tree stage cut the global route's repair to
-49.5 minutes but left two port paths short of hold, so it is not in the flow.
-At 14 threads (`ROUTE_THREADS=14`) the detailed route went
+`make signoff` builds the layout, builds the GDS and the nine view sessions
+side by side, then runs the whole sign-off run, the drop with one source
+point a bump and the own checks on the finished database side by side. From
+an empty build folder on this machine (15 cores, 47 GB, eight threads a stage
+and for the router) it took 6 h 25 min (6:25:26 by `/usr/bin/time`) at commit
+b79dc84 in run 029 (run record 029, with trial runs beside it): 19 minutes to placement, the clock
+tree 38, the global route and repair 86 (18.3 of transitions, 7.8 of setup,
+47.2 of hold), the two router passes 65 at a peak of 37.1 GB, the ECO 129
+(extraction 1, repair 20.5, route 107.7, clean at the first attempt), finishing,
+the GDS and the views 6, and sign-off 42 minutes: over the five-hour target
+and over release 1.0's 6 h 03 min. The ECO's route spends its first three
+passes (64 minutes) in the router's incremental mode, which reroutes the
+changed nets and leaves the route stage's violations nearly as they were
+(3,349 to 2,721); its fourth pass takes them to 85. Commit b374079 repairs
+hold to the global route's margin in the clock-tree stage, which took the
+global route's stage from 86 to 45 minutes in a trial to the global route
+(line F5 of run record 029); with those stage times the same run would come
+to about 5 h 50 min, an estimate that no run has measured. At 14 threads (`ROUTE_THREADS=14`) the detailed route went
 into swap at 47.8 GB (run record 010), so the default stays at 8.
