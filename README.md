@@ -104,10 +104,10 @@ finishing, the GDS and the views, and 42 minutes for sign-off; over the
 five-hour target and over release 1.0's 6 h 03 min. The placement still packs
 the logic band to a density of 0.6 while the north strip stays empty, and a
 trial at 0.5 lost 51 ps of setup at global route (run record 016). CI
-(`.ci/run`) on a clean clone of commit 386fbf6, with an empty HOME and no
-other environment than the PATH, passed in 10.8 minutes (646 s) on this
-machine beside run 029's ECO repair and a trial's global route (run record
-029), within its 20-minute aim.
+(`.ci/run`) on a clean clone of commit fce441d, with an empty HOME and no
+other environment than the PATH, passed in 9.2 minutes (552 s) alone on this
+machine (10.8 minutes for commit 386fbf6 beside run 029's ECO repair and a
+trial's global route, run record 029), within its 20-minute aim.
 
 ![Routed layout of the current RTL: twelve macros in one south row, logic above them, pins on the west, east and north edges](runs/routed.png)
 
