@@ -216,4 +216,8 @@ What was not run
   ECO read at most 47.8 ps on the same nets before it, was not read.
 - Line H's ECO route was ended before its later passes, so it gave no
   finished database.
-- ``signoff run`` was run with its default core count.
+- ``signoff run`` inside ``make signoff`` ran with its default core count.
+  Run again on run 029's finished database with ``-j 12``, with the drop
+  run and the own checks beside it as in ``make signoff``, it passed its
+  slack item at 1,397 s against 1,376 s with the default, so the option
+  gave no time to that point; that run was not awaited to its end.
